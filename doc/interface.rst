@@ -128,8 +128,9 @@ The partition takes one access a cycle and never refuses one. It is handled in s
 samples ``obs_``. Stages 1 to 4 never stall. The lookup slot of the tracking tags is shared by candidates and demand
 updates, and a candidate waits in stage 4 while it cannot start a lookup.
 
-If ``cfg_enable`` is 0, accesses are ignored, no buffer is selected for issue and no demand update is queued. Work
-already past stage 4 completes.
+``cfg_enable`` is sampled with each access in stage 1. An access sampled while it is 0 is ignored, and while it is 0
+no buffer is selected for issue. An access accepted before it falls completes stages 2 and 3, and a candidate already in
+the stage-4 register still goes to its lookup.
 
 Stride table
 ~~~~~~~~~~~~
@@ -146,7 +147,8 @@ Bits      Field    Meaning
 2:0       accuracy saturating counter, 0 to 7
 ========= ======== ==========================================
 
-Every accepted access updates the entry of its index, whatever its kind. Let delta be the line address less ``last``,
+Every accepted access updates the entry of its index, whatever its kind. ``cfg_alloc_threshold`` is sampled when the
+access is in stage 2. Let delta be the line address less ``last``,
 modulo 2^44, read as a signed number.
 
 - If the entry is invalid or its tag differs, it is replaced by ``{1, tag, line_addr, 0, 0}``.
@@ -206,8 +208,8 @@ select one cycle later.
 Demand queue
 ~~~~~~~~~~~~
 
-An accepted prefetched hit enters a 4-entry demand queue in stage 3. If the queue is full it is dropped, and
-``evt_drop`` is 1 for one cycle.
+An accepted prefetched hit enters a 4-entry demand queue in stage 3. If the queue held 4 entries at the start of the
+cycle it is dropped, even if the head leaves in that cycle, and ``evt_drop`` is 1 for one cycle.
 
 Tracking tags
 ~~~~~~~~~~~~~
@@ -228,9 +230,12 @@ Bits   Field    Meaning
 A line is found when one way of its set is valid with an equal tag. Lines that differ only above bit 34 alias.
 
 One lookup starts a cycle, either the candidate in stage 4 or the head of the demand queue. When both can start they
-take turns, the one that did not start last going first. A lookup starts only when it can finish without stalling:
+take turns, the kind that did not start the previous such contest going first. The candidate goes first after reset.
+The stage-4 register is free in a cycle in which it is empty or its candidate starts a lookup. A lookup starts only when it can finish without stalling:
 
-- at most three other writes are pending or reserved in the 4-entry write buffer, since every lookup reserves one;
+- at most three writes are pending or reserved in the 4-entry write buffer at the start of the cycle, since every
+  lookup reserves one. Pending writes drain one a cycle, oldest first, when the lookup that starts in that cycle does
+  not read the half of the oldest one;
 - for a candidate, a credit is free after those held by candidates already in lookup.
 
 Lookups take effect in the order in which they start, and each sees the tags as left by every earlier lookup, including
