@@ -163,7 +163,7 @@ passes when the updated accuracy is at least ``cfg_alloc_threshold`` and the upd
 Stream buffers
 ~~~~~~~~~~~~~~
 
-There are ``STREAMS`` buffers (16). A buffer holds valid, its load's table index (``pc_hash[6:0]``), its PID, the next
+There are ``STREAMS`` buffers, 14 in this design. A buffer holds valid, its load's table index (``pc_hash[6:0]``), its PID, the next
 line address expected from the load (``expected``), the stride, the lines issued ahead of ``expected`` (``ahead``, 0
 to 4) and a priority (0 to 7). Its next candidate is ``expected + ahead * stride``, modulo 2^44.
 

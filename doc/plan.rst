@@ -44,6 +44,18 @@ um). At 53% utilization the core is then about 9,070 um2, which at 3:2 gives 116
 the first outline, 289 rows of 0.27 um. The flow recomputes the outline from the first placed netlist once
 ``STREAMS`` is set, keeping the height a whole number of rows.
 
+``STREAMS`` sizes the partition most. It was planned at 16 and is set to 14, the value whose first synthesis comes
+nearest 24,000 cells (runs table, trial synthesis of the partition):
+
+======= ===========================
+STREAMS Cells at first synthesis
+======= ===========================
+13      22,707
+14      23,578
+15      25,350
+16      26,327
+======= ===========================
+
 - West edge: the ``obs_`` pins in bit order. East edge: every spine-side pin, with ``clk`` at mid-height, ``rst_n``
   and ``scan_``. No pins north or south.
 - Pins on M4 and M6 on a 0.192 um period, which is four M4 tracks and three M6 tracks, so one pin order serves both the

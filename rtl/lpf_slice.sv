@@ -1,6 +1,6 @@
 // Slice partition: trains on one L3 slice's accesses and proposes prefetch candidates.
 module lpf_slice #(
-  parameter int STREAMS = 16
+  parameter int STREAMS = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,                // synchronous, from the spine's reset pipeline
