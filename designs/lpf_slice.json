@@ -1,0 +1,80 @@
+{
+  "top": "lpf_slice",
+  "files": [
+    "sim/fakeregfile_128x64.sv",
+    "sim/fakeram7_256x32.sv",
+    "rtl/lpf_clock_gate.sv",
+    "rtl/lpf_stride_ram.sv",
+    "rtl/lpf_tag_ram.sv",
+    "rtl/lpf_slice_demand_queue.sv",
+    "rtl/lpf_slice_stream.sv",
+    "rtl/lpf_slice_streams.sv",
+    "rtl/lpf_slice_tags.sv",
+    "rtl/lpf_slice_train.sv",
+    "rtl/lpf_slice_write_buffer.sv",
+    "rtl/lpf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lpf_top_tb",
+    "files": [
+      "rtl/lpf_spine_pkg.sv",
+      "rtl/lpf_sync.sv",
+      "rtl/lpf_reset_sync.sv",
+      "rtl/lpf_cand_queue.sv",
+      "rtl/lpf_config_core.sv",
+      "rtl/lpf_config_ring.sv",
+      "rtl/lpf_counts.sv",
+      "rtl/lpf_drain.sv",
+      "rtl/lpf_epoch.sv",
+      "rtl/lpf_grant.sv",
+      "rtl/lpf_inflight.sv",
+      "rtl/lpf_req_port.sv",
+      "rtl/lpf_ring_node.sv",
+      "rtl/lpf_ring_regs.sv",
+      "rtl/lpf_status.sv",
+      "rtl/lpf_spine.sv",
+      "rtl/lpf_top.sv",
+      "model/lpf_model_pkg.sv",
+      "tb/lpf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lpf_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lpf_slice/config.mk",
+    "sdc": [
+      "constraints/lpf_slice_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Predictor-Directed Stream Buffers (Sherwood, Sair and Calder)",
+      "Stream-based Memory Specialization for General Purpose Processors (Wang and Nowatzki)"
+    ]
+  }
+}

@@ -1,0 +1,142 @@
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+THREADS      ?= 6
+
+SLICE_WORK    = ../build/flow/lpf_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/lpf_slice/$(FLOW_VARIANT)
+SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/lpf_slice/$(FLOW_VARIANT)
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/lpf_slice/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export OMP_NUM_THREADS = $(THREADS)
+
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=lpf_slice/config.mk \
+	WORK_HOME=$(SLICE_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(THREADS)
+
+.PHONY: slice-synth slice-place slice-flow-check slice-flow-check-bad slice-timing slice-floorplan-check slice-floorplan-check-bad \
+	slice-early slice-clean
+
+# SYNTHESIS
+# ABC maps to LVT alone, which keeps SLVT to the paths that timing repair later moves to it
+slice-synth:
+	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE) *_ASAP7_75t_SL' synth
+	@grep -E "Number of cells|Chip area" $(SLICE_REPORTS)/synth_stat.txt | tail -2
+
+# SYNTHESIS TO GLOBAL PLACEMENT
+slice-place: slice-synth
+	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' 3_3_place_gp
+	$(MAKE) --no-print-directory slice-flow-check
+
+slice-flow-check:
+	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=3_9_flow_check \
+		CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+		CHECK_SDC="$(CURDIR)/../constraints/lpf_slice_driver.sdc $(CURDIR)/../constraints/lpf_slice.sdc"
+
+# Placed timing at SS, beside the flow's own estimate from its metrics
+SLICE_STAGE ?= 3_3_place_gp
+slice-timing:
+	@grep -hoE '"globalplace__timing__setup__(ws|tns)": *[-0-9.e+]+' $(SLICE_LOGS)/3_3_place_gp.json | sed 's/^/flow estimate at global placement: /'
+	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=$(SLICE_STAGE)_timing \
+		REPORT_ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb \
+		REPORT_SDC="$(CURDIR)/../constraints/lpf_slice_driver.sdc $(CURDIR)/../constraints/lpf_slice.sdc"
+
+# A constraint on a port that the partition lacks must fail the flow check
+slice-flow-check-bad:
+	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=3_9_flow_check_unmatched \
+		CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+		CHECK_SDC="$(CURDIR)/../constraints/lpf_slice_driver.sdc $(CURDIR)/../constraints/lpf_slice.sdc $(CURDIR)/../tests/cases/lpf_slice_unmatched.sdc" \
+		; test $$? -ne 0
+	grep "FLOW CHECK MISS: SDC: STA-366 port 'cand_ready' not found" $(SLICE_LOGS)/3_9_flow_check_unmatched.log
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit ../scripts/check_floorplan.tcl
+
+slice-floorplan-check:
+	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=lpf_slice/config.mk $(CHECK_FLOORPLAN)
+
+# Two inputs that must fail: a copy of the database with one tag bank turned by 90 degrees, and settings with M7
+slice-floorplan-check-bad:
+	mkdir -p $(SLICE_WORK)/cases
+	CASE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CASE_OUT=$(SLICE_WORK)/cases/macro_r90.odb \
+		openroad -no_init -no_splash -exit ../tests/cases/lpf_slice_macro_r90.tcl
+	CHECK_ODB=$(SLICE_WORK)/cases/macro_r90.odb CHECK_SETTINGS=lpf_slice/config.mk \
+		$(CHECK_FLOORPLAN) > $(SLICE_WORK)/cases/macro_r90.log; test $$? -eq 1
+	grep -E "orientation R0 or MY +R90 +MISS" $(SLICE_WORK)/cases/macro_r90.log
+	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS="lpf_slice/config.mk ../tests/cases/lpf_slice_max_layer_m7.mk" \
+		$(CHECK_FLOORPLAN) > $(SLICE_WORK)/cases/max_layer_m7.log; test $$? -eq 1
+	grep -E "Signal routing within M1 to M6 +M2 to M7 +MISS" $(SLICE_WORK)/cases/max_layer_m7.log
+
+# SIGNOFF, CONSTRAINTS AND TAPS
+slice-early:
+	cd .. && signoff run signoff/lpf_slice.toml -j $(THREADS) --out build/flow/lpf_slice/signoff_early \
+		--early build/flow/lpf_slice/results/asap7/lpf_slice/$(FLOW_VARIANT)/3_3_place_gp.odb
+
+slice-clean:
+	rm -rf $(SLICE_WORK)/results/asap7/lpf_slice/$(FLOW_VARIANT) $(SLICE_LOGS) $(SLICE_REPORTS) \
+		$(SLICE_WORK)/objects/asap7/lpf_slice/$(FLOW_VARIANT)
+
+# TOP LEVEL
+TOP_THREADS ?= 4
+TOP_WORK     = ../build/flow/lpf_top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/lpf_top/$(FLOW_VARIANT)
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/lpf_top/$(FLOW_VARIANT)
+SLICE_VIEWS ?= $(abspath $(TOP_WORK)/slice_views)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=lpf_top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: top-views top-synth top-place top-report top-congestion top-early top-clean
+
+top-views top-synth top-place top-report top-congestion: export OMP_NUM_THREADS = $(TOP_THREADS)
+
+# PARTITION VIEWS
+# Abstract and one Liberty view per corner, each in its own session, from the partition's placed database
+top-views:
+	for corner in slow typ fast; do \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
+			DESIGN_CONFIG=lpf_slice/config.mk WORK_HOME=$(TOP_WORK)/views FLOW_VARIANT=$(FLOW_VARIANT) \
+			NUM_CORES=$(TOP_THREADS) RUN_SCRIPT=$(CURDIR)/lpf_top/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) SLICE_ODB=$(abspath $(SLICE_RESULTS)/3_3_place_gp.odb) \
+			SLICE_SDC=$(abspath ../constraints/lpf_slice.sdc) || exit 1; \
+	done
+
+# SYNTHESIS TO GLOBAL PLACEMENT
+top-synth:
+	$(ORFS_TOP) synth
+	@grep -E "cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
+
+top-place: top-synth
+	$(ORFS_TOP) 3_3_place_gp
+	$(MAKE) --no-print-directory top-report top-congestion
+
+top-report:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/lpf_top/report.tcl RUN_LOG_NAME_STEM=3_9_top_report
+
+# Global route of the placed top, with the congestion map as a picture
+top-congestion:
+	CONGESTION_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CONGESTION_DIR=$(TOP_REPORTS)/congestion QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads $(TOP_THREADS) -gui -exit lpf_top/congestion.tcl > $(TOP_REPORTS)/congestion.log 2>&1
+	@grep -E "^Nets across|^Total  " $(TOP_REPORTS)/congestion.log
+
+# SIGNOFF, CONSTRAINTS AND TAPS
+top-early:
+	cd .. && signoff run signoff/lpf_top.toml -j $(TOP_THREADS) -D slice_views=$(SLICE_VIEWS) \
+		--early build/flow/lpf_top/results/asap7/lpf_top/$(FLOW_VARIANT)/3_3_place_gp.odb \
+		--out build/flow/lpf_top/signoff_early/$(FLOW_VARIANT)
+
+top-clean:
+	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/lpf_top/$(FLOW_VARIANT) $(TOP_REPORTS) \
+		$(TOP_WORK)/objects/asap7/lpf_top/$(FLOW_VARIANT)

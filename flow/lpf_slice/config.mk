@@ -1,0 +1,58 @@
+export DESIGN_NAME     = lpf_slice
+export DESIGN_NICKNAME = lpf_slice
+export PLATFORM        = asap7
+
+LPF_ROOT      := $(abspath $(dir $(DESIGN_CONFIG))../..)
+LPF_DESIGN    := $(LPF_ROOT)/flow/lpf_slice
+LPF_SCRIPTS   := $(LPF_ROOT)/flow/scripts
+MACRO_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LEF_DIR  = $(PLATFORM_DIR)/lef
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(wildcard $(LPF_ROOT)/rtl/lpf_slice*.sv) \
+                        $(addprefix $(LPF_ROOT)/rtl/,lpf_stride_ram.sv lpf_tag_ram.sv lpf_clock_gate.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT SLVT   # LVT gives the flops and clock buffers
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeregfile_128x64.lef \
+                         $(MACRO_LEF_DIR)/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeregfile_128x64.lib \
+                         $(MACRO_LIB_DIR)/fakeram7_256x32.lib
+
+# The flow reads one SDC, which sources the port drivers and the constraints without a mode
+export LPF_CONSTRAINTS = $(LPF_ROOT)/constraints
+export SDC_FILE        = $(LPF_DESIGN)/flow.sdc
+
+# TIMING CORNERS
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export SLICE_UTILIZATION = 0.53
+export SLICE_ASPECT      = 1.5
+export PRE_FLOORPLAN_TCL     = $(LPF_DESIGN)/outline.tcl
+export POST_FLOORPLAN_TCL    = $(LPF_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL   = $(LPF_DESIGN)/macros.tcl
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2.16
+export MACRO_ROWS_HALO_Y     = 0.54
+export PDN_TCL               = $(LPF_DESIGN)/pdn.tcl
+
+# PLACEMENT
+# Chains are stitched on the placement without pins, so the final placement already sees them
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LPF_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(LPF_DESIGN)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LPF_SCRIPTS)/supply_connect.tcl
+export SCAN_CHAINS                   = 4
+export SCAN_BUFFER                   = BUFx2_ASAP7_75t_L
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
