@@ -1,0 +1,66 @@
+export DESIGN_NAME     = lpf_top
+export DESIGN_NICKNAME = lpf_top
+export PLATFORM        = asap7
+
+LPF_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))../..)
+LPF_DESIGN  := $(LPF_ROOT)/flow/lpf_top
+LPF_SCRIPTS := $(LPF_ROOT)/flow/scripts
+
+# PARTITION VIEWS
+# Abstract LEF and Liberty of the placed partition, one corner per file
+export SLICE_VIEWS ?= $(LPF_ROOT)/build/flow/lpf_top/slice_views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/lpf_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/lpf_slice_slow.lib
+
+# SYNTHESIS
+# The partition and its SRAM wrappers are left out; its Liberty view stands in for it
+export VERILOG_FILES ?= $(filter-out $(LPF_ROOT)/rtl/lpf_slice%.sv %/lpf_stride_ram.sv %/lpf_tag_ram.sv,$(wildcard $(LPF_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT SLVT
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The flow reads one SDC: the functional constraints with the scan enable left free
+export LPF_CONSTRAINTS = $(LPF_ROOT)/constraints
+export SDC_FILE        = $(LPF_DESIGN)/flow.sdc
+
+# TIMING CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lpf_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lpf_slice_fast.lib
+
+# FLOORPLAN
+export SPINE_WIDTH    = 40
+export SIDE_MARGIN    = 6
+export ROW_PITCH_STEP = 43.2
+export MAX_CHANNEL    = 10
+
+# The chip's cluster mesh takes 32 of every 96 M7 tracks
+export MESH_PERIOD = 96
+export MESH_TRACKS = 32
+
+# The outline hook sizes the die from the partition. The footprint hook places partitions, blockages and every pin,
+# so the flow's own pin placer is skipped.
+export PRE_FLOORPLAN_TCL   = $(LPF_DESIGN)/outline.tcl
+export FOOTPRINT_TCL       = $(LPF_DESIGN)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(LPF_SCRIPTS)/scan_replace.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(LPF_DESIGN)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LPF_DESIGN)/scan.tcl
+export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
+export SCAN_SYNC_FIRST_STAGE = *_sync.stage1*
+
+# ROUTING
+# M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(LPF_DESIGN)/layer_rc.tcl

@@ -1,0 +1,20 @@
+# PARTITION VIEWS
+# One session per corner: with several corners loaded, every view would get the slow clock-to-output. The SDC has no
+# set_driving_cell, which write_timing_model would count into every arc.
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow WC_NLDM_LIB_FILES typ TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(SLICE_ODB)
+read_sdc $::env(SLICE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The top's tree drives the clock pin, so no source latency enters the arcs
+set_clock_latency -source 0 [all_clocks]
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name lpf_slice_$corner $::env(VIEW_DIR)/lpf_slice_$corner.lib
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lpf_slice.lef
+}

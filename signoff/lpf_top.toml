@@ -1,0 +1,75 @@
+include = "signoff/lpf_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+slice_views = "build/flow/lpf_top/slice_views"
+
+[files]
+synth = "build/flow/lpf_top/results/asap7/lpf_top/base/1_2_yosys.v"
+odb = "build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb"
+gds = "build/flow/lpf_top/results/asap7/lpf_top/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "lpf_slice"
+lef = "$slice_views/lpf_slice.lef"
+lib = { slow = "$slice_views/lpf_slice_slow.lib", typical = "$slice_views/lpf_slice_typ.lib", fast = "$slice_views/lpf_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lpf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpf_top_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the spine's plain flops after floorplanning and are stitched into chains 8 to 10 after placement; the RTL ties scan_out[10:8] low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously at the pins and released through the two-flop reset synchronizer of their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_config_core.request*"]
+reason = "Handshake request from the core to the ring node, taken through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_config_ring.acknowledge*"]
+reason = "Handshake acknowledge from the ring node to the core, taken through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_config_ring.transfer*"]
+reason = "The configuration set is held by the ring while acknowledge is 1, and the core loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_config_core.status_hold*"]
+reason = "The status set is held by the core while request is 1, and the ring node takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "In functional mode scan_en holds every partition's scan flops on their D inputs, so the partition chains' inputs carry no data; shift mode times them against clk"
