@@ -294,14 +294,15 @@ Requests leave each port in grant order.
 Completions
 ~~~~~~~~~~~
 
-Each completion lowers its PID's in-flight count by one, saturating at 0, at the edge that samples it. Two
-completions of one PID in one cycle lower it by two. A grant and completions of one PID in one cycle add up.
+Completions are registered at the port. Each completion lowers its PID's in-flight count by one, saturating at 0, at
+the edge after the one that samples it. Two completions of one PID sampled at one edge lower it by two. A grant and
+completions of one PID applied at one edge add up.
 
 Drain window
 ~~~~~~~~~~~~
 
-For DRAIN cycles after the spine leaves reset, no grant and no drop is made and every completion is dropped and counted
-in COMPLETION_DROPS. Candidates that arrive in the window wait in their queues. The window ends at the first cycle in
+For DRAIN cycles after the spine leaves reset, no grant and no drop is made and every completion sampled in the window
+is dropped and counted in COMPLETION_DROPS. Candidates that arrive in the window wait in their queues. The window ends at the first cycle in
 which the count of cycles since edge 4 reaches the core copy of DRAIN. This keeps completions of requests made before
 a core reset from being charged to new grants.
 

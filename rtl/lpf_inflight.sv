@@ -24,8 +24,26 @@ module lpf_inflight (
   logic [15:0][7:0] in_flight_next;
   logic [15:0]      at_quota_next;
   logic [15:0]      one_left_next;
+  logic [1:0]       completion_take;
+  logic [1:0]       completion_lost;
+  logic [7:0]       completion_pid;
 
-  assign completion_drop = cpl_valid & {2{drain}};
+  // COMPLETION REGISTERS
+  // The mesh stop drives cpl_ 530 ps into the cycle, too late for the quota loop, so each completion is applied
+  // one edge after the one that samples it. The drain window is judged at the sampling edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_take <= '0;
+      completion_lost <= '0;
+      completion_pid  <= '0;
+    end else begin
+      completion_take <= cpl_valid & ~{2{drain}};
+      completion_lost <= cpl_valid & {2{drain}};
+      completion_pid  <= cpl_pid;
+    end
+  end
+
+  assign completion_drop = completion_lost;
 
   // Every candidate count and flag is prepared from registers, and the late grant and
   // completion signals only select among them. The quota is the core copy, which the
@@ -68,8 +86,8 @@ module lpf_inflight (
     assign one_left_after[4] = margin >= -10'sd3;
 
     // COMPLETIONS
-    assign lane0       = cpl_valid[0] && !drain && (cpl_pid[3:0] == 4'(p));
-    assign lane1       = cpl_valid[1] && !drain && (cpl_pid[7:4] == 4'(p));
+    assign lane0       = completion_take[0] && (completion_pid[3:0] == 4'(p));
+    assign lane1       = completion_take[1] && (completion_pid[7:4] == 4'(p));
     assign completions = {lane0 && lane1, lane0 ^ lane1};
 
     for (genvar g = 0; g < 3; g++) begin : gen_grants
