@@ -25,6 +25,12 @@ set macro_area 0.0
 set macro_rows 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # Floorplan repair takes out the buffers that ABC leaves, so they are not counted
+  if {[string match BUFx2_ASAP7_75t_* [$master getName]]} {
+    continue
+  }
+
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
     set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
   }
