@@ -52,8 +52,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stride",
+      "+test=tags",
+      "+test=quota",
+      "+test=throttle",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=tagstress",
+      "+test=stream_break"
+    ],
     "instance": "dut.u_slice_0"
   },
   "spec": "doc/interface.rst",

@@ -42,6 +42,9 @@ module lpf_epoch (
 
   logic [1:0]  new_level;
   logic [29:0] pending_level;            // PIDs 0 to 14
+  logic [15:0][1:0] level_of_pid;
+
+  assign level_of_pid = thr_level;
 
   // Accuracy factor times issued count, by shift and add
   function automatic logic [20:0] scale(input logic [15:0] count, input logic [4:0] factor);
@@ -105,7 +108,7 @@ module lpf_epoch (
       sweep_pid     <= sweep_pid + 4'd1;
       select_issued <= snap_issued[sweep_pid];
       select_useful <= snap_useful[sweep_pid];
-      select_level  <= thr_level[2 * sweep_pid +: 2];
+      select_level  <= level_of_pid[sweep_pid];
     end else begin
       select_valid  <= 1'b0;
     end
@@ -158,7 +161,11 @@ module lpf_epoch (
       if (product_pid == 4'd15) begin
         thr_level <= {new_level, pending_level};
       end else begin
-        pending_level[2 * product_pid +: 2] <= new_level;
+        for (int p = 0; p < 15; p++) begin
+          if (product_pid == 4'(p)) begin
+            pending_level[2 * p +: 2] <= new_level;
+          end
+        end
       end
     end
   end

@@ -40,8 +40,10 @@ module lpf_ring_regs
       enable          <= ENABLE_DEFAULT;
       stat_pid        <= STAT_PID_DEFAULT;
     end else if (write_enable) begin
-      if (register_number[7:4] == 4'h0) begin
-        quota[8 * register_number[3:0] +: 8] <= write_data[7:0];
+      for (int p = 0; p < 16; p++) begin
+        if (register_number == 8'(p)) begin
+          quota[8 * p +: 8] <= write_data[7:0];
+        end
       end
       case (register_number)
         8'h10:   alloc_threshold <= write_data[2:0];
@@ -63,8 +65,10 @@ module lpf_ring_regs
   // READS
   always_comb begin
     read_data = '0;
-    if (register_number[7:4] == 4'h0) begin
-      read_data = {8'h00, quota[8 * register_number[3:0] +: 8]};
+    for (int p = 0; p < 16; p++) begin
+      if (register_number == 8'(p)) begin
+        read_data = {8'h00, quota[8 * p +: 8]};
+      end
     end
     case (register_number)
       8'h10:   read_data = {13'd0, alloc_threshold};

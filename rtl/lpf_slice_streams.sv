@@ -120,10 +120,14 @@ module lpf_slice_streams #(
   logic [43:0]        selected_line;
   logic [3:0]         selected_pid;
 
+  logic [15:0][1:0] level_of_pid;
+
+  assign level_of_pid = thr_level;
+
   // Eligibility
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      case (thr_level[2 * pid[i] +: 2])
+      case (level_of_pid[pid[i]])
         2'd0:    below_depth[i] = ahead[i] < 3'd4;
         2'd1:    below_depth[i] = ahead[i] < 3'd2;
         2'd2:    below_depth[i] = ahead[i] == 3'd0;
