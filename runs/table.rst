@@ -1,0 +1,49 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at SS with 5% OCV and 35 ps uncertainty unless noted, hold with
+ideal clocks before the clock tree. Area is the standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - STREAMS sizing
+     - lpf_slice
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,410 to 4,845
+     - streams_sizing.rst
+   * - STREAMS 16
+     - lpf_slice
+     - global placement
+     - 0 (+50.2)
+     - 0
+     - +16.4
+     - not run
+     - not run
+     - 3,160
+     - slice_place.rst
+   * - STREAMS 14
+     - lpf_slice
+     - global placement
+     - 0 (+105.3)
+     - 0
+     - +18.4
+     - not run
+     - not run
+     - 2,870
+     - slice_place.rst

@@ -1,0 +1,79 @@
+# Longboat-PF
+
+Longboat-PF is the partition-aware L3 prefetch engine of one eight-slice server cluster, in ASAP7 at 850 MHz. Eight
+copies of the hardened slice partition `lpf_slice` train a stride table and stream buffers on the accesses of their L3
+slice and filter candidates against their prefetch-tracking tags. The spine in `lpf_top` counts issued, useful and
+in-flight prefetches for 16 partition IDs, throttles each ID once an epoch and grants up to two candidates a cycle onto
+two request ports. Configuration arrives on an 8-bit daisy-chained ring. The design holds 8 x 5 = 40 SRAMs.
+
+![Placed partition](runs/slice_place.png)
+
+The partition `lpf_slice` after global placement (runs/slice_place.rst): one 128x64 register file on the west side,
+four 256x32 tag banks on the east side, all on the south edge.
+
+## Targets and results
+
+Figures come from the run records in `runs/`, on the commit that each names. Figures that involve the SRAMs rest on
+their abstract, typical-only views and are estimates.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Sustained requests per 1,000 cycles | at least 1,900 | 2,000 | bench `workload`, RTL |
+| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice | bench `latency`, RTL |
+| Partition cells at first synthesis | about 24,000 | 23,578 (STREAMS 14) | runs/streams_sizing.rst |
+| Partition setup at SS after global placement | within 5% of 1.176 ns | WNS 0, worst +105 ps | runs/slice_place.rst |
+| Partition utilization | 53% | 54.2% at global placement | runs/slice_place.rst |
+| Partition outline | about 3:2 | 114.048 x 78.840 um (1.45) | runs/slice_place.rst |
+| Top setup at SS after global placement | within 5% of 1.176 ns | see runs/top_place.rst | runs/top_place.rst |
+| SLVT share | at most 25% at each level | partition 0% at placement | runs/slice_place.rst |
+| Port-register skew through the hierarchy | within 100 ps | not measured yet | |
+| Static IR drop | 3% per rail (2% top, 1% partition) | not measured yet | |
+
+## Closed and open
+
+Closed: the specification (`doc/interface.rst`), the plan with its derived sizes (`doc/plan.rst`), the review table
+(`doc/design_review.rst`), the full RTL at its specified size, the reference model and the self-checking bench, which
+passes at both levels, and both levels placed at 850 MHz.
+
+Open: clock trees, routing, GDS and the full sign-off at both levels; flat timing across both levels; the scan shift
+and four-state reset simulations; IR drop with the bump map; coverage in CI. The design is not signed off. Items that
+the sign-off command reports as missed stand in `signoff/pending` with their figures.
+
+## Use
+
+The test command, which CI runs on a clean checkout:
+
+    bash .ci/run
+
+It runs the bench at both levels and the mutation check, takes the partition to global placement with the flow check,
+holds it to the floorplan and scan targets (and shows that check failing on bad inputs), and runs the early sign-off
+of both levels. Other targets:
+
+| Command | Does |
+| --- | --- |
+| `make bench` | lock, design and bench checks at both levels |
+| `make mutants` | the mutation check at both levels |
+| `make place` | the partition from RTL to global placement (`make -C flow slice-place`) |
+| `make top-place` | the partition's views and the top to global placement |
+| `make early` | the early sign-off of both levels |
+
+## Tools
+
+The project needs the `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF PASS signs a level off.
+It also needs OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, and the ASAP7 platform of
+the flow. These come with the machine image; `.ci/run` checks for them and installs the plain utilities it uses.
+
+## Layout
+
+| Folder | Holds |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation models of the two SRAMs |
+| `model/`, `tb/` | reference model and top-level bench |
+| `constraints/` | SDC by level and mode |
+| `flow/` | flow settings and Tcl hooks for both levels |
+| `scripts/` | own checks that the sign-off command does not make |
+| `signoff/` | sign-off configuration, locked limits and pending misses |
+| `doc/` | specification, plan and review table |
+| `runs/` | run table and records |
+| `tests/cases/` | bad inputs that our own checks must reject |
