@@ -2,7 +2,7 @@ Runs
 ====
 
 One row a run that decided something. Slack is in ps at SS with 5% OCV and 35 ps uncertainty unless noted, hold with
-ideal clocks before the clock tree. Area is the standard-cell area without taps.
+ideal clocks before the clock tree. Area is the standard-cell area with taps, from the flow's metrics.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ ideal clocks before the clock tree. Area is the standard-cell area without taps.
      - n/a
      - n/a
      - n/a
-     - 4,410 to 4,845
+     - 4,410 to 4,845 with macros
      - streams_sizing.rst
    * - STREAMS 16
      - lpf_slice
@@ -35,7 +35,7 @@ ideal clocks before the clock tree. Area is the standard-cell area without taps.
      - +16.4
      - not run
      - not run
-     - 3,160
+     - not kept
      - slice_place.rst
    * - STREAMS 14
      - lpf_slice
@@ -45,5 +45,5 @@ ideal clocks before the clock tree. Area is the standard-cell area without taps.
      - +18.4
      - not run
      - not run
-     - 2,870
+     - 3,037
      - slice_place.rst
