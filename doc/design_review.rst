@@ -3,7 +3,7 @@ Longboat-PF design review
 
 The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it. A
 second reading of the plan against the requirements added R13 to R17. Each finding below has the fix taken into the
-specification and the test or run that covers it. The status gives the outcome as of the run named in the runs table.
+specification and the test or run that covers it. The status gives the outcome of the bench at commit 683061a and of the placement runs in the runs table.
 
 Severity is serious where the failing case loses function, throughput or a sign-off target, and minor otherwise.
 
@@ -25,75 +25,75 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - Two independent halves of two ways, a 4-entry write buffer searched by every lookup, one lookup a cycle,
        round-robin between demand updates and candidates.
      - bench ``workload``, ``tagstress``
-     - open
+     - pass (2,000 requests per 1,000 cycles)
    * - R2
      - A PID at level 3 issued nothing, so it always had too few issued prefetches and never left level 3.
      - serious
      - A PID below MIN_ISSUED steps one level toward 0 at each boundary.
      - bench ``throttle``
-     - open
+     - pass
    * - R3
      - After a reset of one domain alone the core copy depended on the parity of earlier ring writes.
      - serious
      - The whole configuration is sent again after either reset ends.
      - bench ``core_reset``, ``ring_reset``, ``ring``
-     - open
+     - pass
    * - R4
      - The stride table and tags were never initialized, so the first access read unknown data and could allocate a
        buffer with a random stride.
      - serious
      - Valid bits in both arrays, a 256-cycle clearing sweep after every core reset, accesses ignored until edge 262.
      - bench ``core_reset``; four-state reset simulation
-     - open
+     - bench passes; four-state simulation open
    * - R5
      - Completions of requests from before a core reset were charged to new grants, so a PID ran at twice its quota.
      - serious
      - A drain window after a core reset with no grants, dropping and counting completions.
      - bench ``core_reset``
-     - open
+     - pass
    * - R6
      - A PID at its quota at a queue head blocked every other PID of that partition.
      - serious
      - ``thr_full`` gates issue select, and the spine drops a head whose PID is at quota and returns its credit.
      - bench ``quota``
-     - open
+     - pass
    * - R7
      - Power-of-two strides mapped two streams to one tag set, so every prefetch was evicted unused and the PID was
        throttled to level 3.
      - serious
      - Set index hashed from ``line_addr[17:0]``, victim order invalid, used, then rotating.
      - bench ``tags``
-     - open
+     - pass
    * - R8
      - The increments of the boundary cycle were lost, because the epoch clear wrote zero.
      - minor
      - Live counts are loaded with the boundary cycle's increment.
      - bench ``throttle``
-     - open
+     - pass
    * - R9
      - About 550 wires crossed the spine below row 2 against about 310 usable M7 tracks in a 30 um spine.
      - serious
      - Ring node and core configuration at the bottom of the spine, partition chains joined per column, spine 40 um.
      - top global route at placement
-     - open
+     - pass at placement (no overflow)
    * - R10
      - A single clock trunk clocked row 0 about 160 ps after row 3 at SS, beyond the 100 ps port-register skew.
      - serious
      - Vertical H-tree from the spine's mid-height with equal branches and a matched spine branch.
      - flat timing skew report per row
-     - open
+     - open (no clock tree yet)
    * - R11
      - With each bump as one source point the top's drop came to about 2.5%, above its 2% share.
      - serious
      - Bumps modelled as pads of source points on the M9 straps, rows over the tag-bank bands.
      - sign-off ir at both levels with the bump map
-     - open
+     - open (no bump map yet)
    * - R12
      - A row pitch of 83 um missed the cell rows, the 5.4 um strap pitch and the 0.192 um pin period.
      - minor
      - Partition height in whole rows, row pitch a multiple of 43.2 um.
      - floorplan target check in CI
-     - open
+     - partition checked; top row pitch not yet in the check
    * - R13
      - A load whose stream jumps to another array was never prefetched again: its miss matched no buffer, allocation
        was refused because a buffer already followed the load, and that buffer sat at its depth limit.
@@ -101,14 +101,14 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - A miss of a passing load that matches no buffer reloads the load's own buffer with the new address, stride and
        PID.
      - bench ``stream_break``
-     - open
+     - pass
    * - R14
      - The reset synchronizer's asynchronous assertion reached the synchronous resets of the request register as
        unclocked data, so a request could leave with a partly cleared address.
      - serious
      - Two plain flops after the synchronizer drive every synchronous reset, in both domains.
      - bench ``core_reset``, ``ring_reset``; timing of the reset paths
-     - open
+     - pass in simulation; reset path timing open
    * - R15
      - Two lookups of one set in consecutive cycles both chose the same victim way, so one line lost its tag and could
        be requested twice.
@@ -116,13 +116,13 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - Stage 6 overlays the bank data with the newest pending write to the same set and way, including the write
        queued in the previous cycle.
      - bench ``tags``
-     - open
+     - pass
    * - R16
      - Lookups kept in one half (stride 2) left no cycle to drain the write buffer, and the fifth write found it full.
      - serious
      - A lookup starts only when a write-buffer entry can be reserved for it; otherwise writes drain.
      - bench ``tagstress``
-     - open
+     - pass
    * - R17
      - The ring had no packet boundary, so a ring reset in mid-packet misaligned the next node, which then wrote wrong
        configuration values.
@@ -130,4 +130,4 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - A packet is four valid symbols followed by an idle cycle; malformed packets are not acted on, and a node drops
        input after its reset until it sees an idle cycle.
      - bench ``ring``, ``ring_reset``
-     - open
+     - pass
