@@ -42,8 +42,8 @@ export MAX_CHANNEL    = 10
 export MESH_PERIOD = 96
 export MESH_TRACKS = 32
 
-# The outline hook sizes the die from the partition. The footprint hook places partitions, blockages and every pin,
-# so the flow's own pin placer is skipped.
+# The outline hook sizes the die from the partition. The footprint hook places partitions, rows and every pin, so the
+# flow's own pin placer is skipped.
 export PRE_FLOORPLAN_TCL   = $(LPF_DESIGN)/outline.tcl
 export FOOTPRINT_TCL       = $(LPF_DESIGN)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(LPF_SCRIPTS)/scan_replace.tcl

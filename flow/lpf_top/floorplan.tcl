@@ -35,8 +35,9 @@ foreach k [lsort -integer [dict keys $slices]] {
 }
 
 # ROWS
-# Cell rows are kept only in the side margins and the spine, a halo away from the partition columns. The rows on the
-# die's north and south edges are left out, since their outer rails would lie half outside the die.
+# Cell rows are kept only in the side margins and the spine, a halo away from the partition columns, so the channels
+# between partitions carry wires only. The rows on the die's north and south edges are left out, since their outer
+# rails would lie half outside the die.
 set halo [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
 set columns [list [list [expr { round($left_x * $dbu) }] [expr { round(($left_x + $slice_width) * $dbu) }]] \
   [list [expr { round($right_x * $dbu) }] [expr { round(($right_x + $slice_width) * $dbu) }]]]
@@ -66,25 +67,6 @@ foreach row [$block getRows] {
     if { $sites > 0 } {
       odb::dbRow_create $block ${name}_$part $site [lindex $span 0] $y $orient HORIZONTAL $sites $site_width
       incr part
-    }
-  }
-}
-
-# CHANNELS
-# The channels between and above the partitions of each column carry wires only.
-foreach column {0 1} {
-  set edges [list 0]
-  foreach k [lsort -integer [dict keys $slices]] {
-    if { $k % 2 == $column } {
-      set box [[dict get $slices $k] getBBox]
-      lappend edges [$box yMin] [$box yMax]
-    }
-  }
-  lappend edges [$die yMax]
-  set edges [lsort -integer $edges]
-  foreach { y1 y2 } $edges {
-    if { $y2 > $y1 } {
-      odb::dbBlockage_create $block [$box xMin] $y1 [$box xMax] $y2
     }
   }
 }
