@@ -98,7 +98,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-views top-synth top-place top-report top-congestion top-early top-clean
+.PHONY: top-views top-synth top-place top-report top-congestion top-early top-early-synth top-clean
 
 top-views top-synth top-place top-report top-congestion: export OMP_NUM_THREADS = $(TOP_THREADS)
 
@@ -136,6 +136,26 @@ top-early:
 	cd .. && signoff run signoff/lpf_top.toml -j $(TOP_THREADS) -D slice_views=$(SLICE_VIEWS) \
 		--early build/flow/lpf_top/results/asap7/lpf_top/$(FLOW_VARIANT)/3_3_place_gp.odb \
 		--out build/flow/lpf_top/signoff_early/$(FLOW_VARIANT)
+
+# CI PATH OF THE TOP
+# CI places only the partition, so the top is synthesized alone, with the partition a black box that takes its ports
+# from its RTL and the SRAMs inside it their ports from the kit's Liberty. The early run holds the constraints to their
+# limits on that netlist. Its slice_views points at this run's own results, which hold no partition views, so that it
+# never judges the top against views left over from another build. The black box keeps its default STREAMS as an
+# instance parameter, which the timer cannot read, so the early run reads a copy of the netlist without it.
+TOP_EARLY_VARIANT = early_synth
+TOP_EARLY_SRAMS   = fakeregfile_128x64.lib fakeram7_256x32.lib
+TOP_EARLY_RESULTS = build/flow/lpf_top/results/asap7/lpf_top/$(TOP_EARLY_VARIANT)
+
+top-early-synth: export OMP_NUM_THREADS = $(TOP_THREADS)
+top-early-synth:
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_EARLY_VARIANT) SYNTH_BLACKBOXES=lpf_slice VERILOG_FILES="$(abspath $(wildcard ../rtl/*.sv))" \
+		ADDITIONAL_LEFS= ADDITIONAL_LIBS="$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(TOP_EARLY_SRAMS))" \
+		do-yosys-canonicalize do-yosys
+	perl -0pe 's/\blpf_slice #\((?:[^()]|\([^()]*\))*\)/lpf_slice/g' ../$(TOP_EARLY_RESULTS)/1_2_yosys.v \
+		> ../$(TOP_EARLY_RESULTS)/lpf_top.v
+	cd .. && signoff run signoff/lpf_top.toml -j $(TOP_THREADS) -D slice_views=$(TOP_EARLY_RESULTS) \
+		--early $(TOP_EARLY_RESULTS)/lpf_top.v --out build/flow/lpf_top/signoff_early/$(TOP_EARLY_VARIANT)
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/lpf_top/$(FLOW_VARIANT) $(TOP_REPORTS) \
