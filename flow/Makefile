@@ -98,7 +98,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-views top-synth top-place top-report top-congestion top-early top-early-synth top-clean
+.PHONY: top-views top-synth top-place top-report top-congestion top-pictures top-early top-early-synth top-clean
 
 top-views top-synth top-place top-report top-congestion: export OMP_NUM_THREADS = $(TOP_THREADS)
 
@@ -130,6 +130,12 @@ top-congestion:
 	CONGESTION_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CONGESTION_DIR=$(TOP_REPORTS)/congestion QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads $(TOP_THREADS) -gui -exit lpf_top/congestion.tcl > $(TOP_REPORTS)/congestion.log 2>&1
 	@grep -E "^Nets across|^Total  " $(TOP_REPORTS)/congestion.log
+
+# Placement density and congestion maps of the placed top for the run record, a few hundred pixels wide
+top-pictures:
+	PICTURE_ODB=$(TOP_RESULTS)/3_3_place_gp.odb PICTURE_PNG=../runs/top_place.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads $(TOP_THREADS) -gui -exit lpf_top/place_picture.tcl > $(TOP_REPORTS)/picture.log 2>&1
+	convert $(TOP_REPORTS)/congestion/congestion.png -resize 480x -colors 64 ../runs/top_congestion.png
 
 # SIGNOFF, CONSTRAINTS AND TAPS
 top-early:

@@ -47,3 +47,43 @@ ideal clocks before the clock tree. Area is the standard-cell area with taps, fr
      - not run
      - 3,037
      - slice_place.rst
+   * - Top, partition views of STREAMS 16
+     - lpf_top
+     - global placement
+     - 0 (+24.9)
+     - 0
+     - +15.4
+     - 0
+     - not run
+     - not kept
+     - top_place.rst
+   * - Top, spine unfenced
+     - lpf_top
+     - global placement
+     - 0 (+10.7)
+     - 0
+     - +15.3
+     - 0
+     - not run
+     - 4,367
+     - top_place.rst
+   * - Top, spine region at 60%
+     - lpf_top
+     - global placement
+     - -66.9
+     - -4,011
+     - +9.6
+     - 135
+     - not run
+     - not kept
+     - top_place.rst
+   * - Top, spine region at 50%
+     - lpf_top
+     - global placement
+     - -57.6
+     - -3,240
+     - +12.4
+     - 135
+     - not run
+     - not kept
+     - top_place.rst
