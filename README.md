@@ -24,8 +24,10 @@ their abstract, typical-only views and are estimates.
 | Partition setup at SS after global placement | within 5% of 1.176 ns | WNS 0, worst +105 ps | runs/slice_place.rst |
 | Partition utilization | 53% | 54.2% at global placement | runs/slice_place.rst |
 | Partition outline | about 3:2 | 114.048 x 78.840 um (1.45) | runs/slice_place.rst |
-| Top setup at SS after global placement | within 5% of 1.176 ns | see runs/top_place.rst | runs/top_place.rst |
-| SLVT share | at most 25% at each level | partition 0% at placement | runs/slice_place.rst |
+| Top setup at SS after global placement | within 5% of 1.176 ns | WNS 0, worst +10.7 ps, quota loop +25.1 ps | runs/top_place.rst |
+| Top global route at placement (spine wiring) | no overflow | 0 overflow, 357 nets across the cut above row 3 | runs/top_place.rst |
+| Spine cells | about 15,000 planned | 31,036 | runs/top_place.rst |
+| SLVT share | at most 25% at each level | partition 0%, spine 14.2% at placement | runs/slice_place.rst, runs/top_place.rst |
 | Port-register skew through the hierarchy | within 100 ps | not measured yet | |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured yet | |
 
@@ -35,7 +37,9 @@ Closed: the specification (`doc/interface.rst`), the plan with its derived sizes
 (`doc/design_review.rst`), the full RTL at its specified size, the reference model and the self-checking bench, which
 passes at both levels, and both levels placed at 850 MHz.
 
-Open: clock trees, routing, GDS and the full sign-off at both levels; flat timing across both levels; the scan shift
+Open: the spine is twice the planned 15,000 cells, and a region that held its logic at the bottom of the spine, as
+the plan places it, lost 58 to 67 ps and overflowed in global route, so the spine is placed unfenced beside rows 0
+to 2 (runs/top_place.rst). Clock trees, routing, GDS and the full sign-off at both levels; flat timing across both levels; the scan shift
 and four-state reset simulations; IR drop with the bump map; coverage in CI. The design is not signed off. Items that
 the sign-off command reports as missed stand in `signoff/pending` with their figures.
 
