@@ -154,14 +154,49 @@ TOP_EARLY_SRAMS   = fakeregfile_128x64.lib fakeram7_256x32.lib
 TOP_EARLY_RESULTS = build/flow/lpf_top/results/asap7/lpf_top/$(TOP_EARLY_VARIANT)
 
 top-early-synth: export OMP_NUM_THREADS = $(TOP_THREADS)
-top-early-synth:
+top-early-synth: ../$(TOP_EARLY_RESULTS)/lpf_top.v
+	cd .. && signoff run signoff/lpf_top.toml -j $(TOP_THREADS) -D slice_views=$(TOP_EARLY_RESULTS) \
+		--early $(TOP_EARLY_RESULTS)/lpf_top.v --out build/flow/lpf_top/signoff_early/$(TOP_EARLY_VARIANT)
+
+../$(TOP_EARLY_RESULTS)/lpf_top.v: $(wildcard ../rtl/*.sv) lpf_top/config.mk lpf_top/flow.sdc
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_EARLY_VARIANT) SYNTH_BLACKBOXES=lpf_slice VERILOG_FILES="$(abspath $(wildcard ../rtl/*.sv))" \
 		ADDITIONAL_LEFS= ADDITIONAL_LIBS="$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(TOP_EARLY_SRAMS))" \
 		do-yosys-canonicalize do-yosys
-	perl -0pe 's/\blpf_slice #\((?:[^()]|\([^()]*\))*\)/lpf_slice/g' ../$(TOP_EARLY_RESULTS)/1_2_yosys.v \
-		> ../$(TOP_EARLY_RESULTS)/lpf_top.v
-	cd .. && signoff run signoff/lpf_top.toml -j $(TOP_THREADS) -D slice_views=$(TOP_EARLY_RESULTS) \
-		--early $(TOP_EARLY_RESULTS)/lpf_top.v --out build/flow/lpf_top/signoff_early/$(TOP_EARLY_VARIANT)
+	perl -0pe 's/\blpf_slice #\((?:[^()]|\([^()]*\))*\)/lpf_slice/g' ../$(TOP_EARLY_RESULTS)/1_2_yosys.v > $@
+
+# FLOORPLAN TARGETS OF THE TOP
+# The top's floorplan is built from views of the placed partition and the netlist of top-early-synth, which matches the
+# netlist synthesized against the views but for the order of the top's ports. Views and database go to a variant of
+# their own, so the check never reads views or a floorplan left by another build.
+.PHONY: top-floorplan-check top-floorplan-check-bad
+
+TOP_CHECK_VARIANT = floorplan_check
+TOP_CHECK_VIEWS   = $(abspath $(TOP_WORK)/$(TOP_CHECK_VARIANT)/slice_views)
+TOP_CHECK_RESULTS = $(TOP_WORK)/results/asap7/lpf_top/$(TOP_CHECK_VARIANT)
+TOP_CHECK_ODB     = $(TOP_CHECK_RESULTS)/2_floorplan.odb
+CHECK_TOP_FLOORPLAN = openroad -no_init -no_splash -exit ../scripts/check_floorplan_top.tcl
+
+top-floorplan-check: export OMP_NUM_THREADS = $(TOP_THREADS)
+top-floorplan-check: ../$(TOP_EARLY_RESULTS)/lpf_top.v
+	$(MAKE) --no-print-directory top-views SLICE_VIEWS=$(TOP_CHECK_VIEWS)
+	mkdir -p $(TOP_CHECK_RESULTS)
+	cp ../$(TOP_EARLY_RESULTS)/lpf_top.v $(TOP_CHECK_RESULTS)/1_2_yosys.v
+	cp ../$(TOP_EARLY_RESULTS)/1_2_yosys.sdc $(TOP_CHECK_RESULTS)/1_2_yosys.sdc
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_CHECK_VARIANT) SLICE_VIEWS=$(TOP_CHECK_VIEWS) do-1_synth do-floorplan
+	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS=lpf_top/config.mk $(CHECK_TOP_FLOORPLAN)
+
+# Two inputs that must fail: a copy of the database with a right-column partition in R0, and settings without the
+# M7 mesh stripes
+top-floorplan-check-bad:
+	mkdir -p $(TOP_WORK)/cases
+	CASE_ODB=$(TOP_CHECK_ODB) CASE_OUT=$(TOP_WORK)/cases/slice_r0.odb \
+		openroad -no_init -no_splash -exit ../tests/cases/lpf_top_slice_r0.tcl
+	CHECK_ODB=$(TOP_WORK)/cases/slice_r0.odb CHECK_SETTINGS=lpf_top/config.mk \
+		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/slice_r0.log; test $$? -eq 1
+	grep -E "u_slice_3 .* R0 +MISS" $(TOP_WORK)/cases/slice_r0.log
+	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS="lpf_top/config.mk ../tests/cases/lpf_top_no_mesh.mk" \
+		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/no_mesh.log; test $$? -eq 1
+	grep -E "Mesh setting.* MISS" $(TOP_WORK)/cases/no_mesh.log
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/lpf_top/$(FLOW_VARIANT) $(TOP_REPORTS) \

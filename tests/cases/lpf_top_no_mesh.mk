@@ -1,0 +1,1 @@
+export MESH_TRACKS = 0
