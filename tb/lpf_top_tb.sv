@@ -106,6 +106,7 @@ module lpf_top_tb;
   longint         release_edge;          // edge 1 of the current core release
   longint         reset_effective;       // edge at which the core flops are reset
   longint         ring_reset_effective;
+  longint         ring_release_edge;     // ring edge 1 of the last release
   bit             ports_checked;
   bit             ring_checked;
 
@@ -157,6 +158,8 @@ module lpf_top_tb;
   longint         takes_window_to;
   int             takes_in_window;
   int             presents_per_port [2];
+  bit             order_record;          // keep each slice's requests in the order presented
+  logic [43:0]    order_seen [SLICES][$];
 
   // Ring driver
   typedef struct {
@@ -251,6 +254,8 @@ module lpf_top_tb;
           presents_per_port[port]++;
           if (source[port] >= 0)
             presented_at[line_key(source[port], data[port][47:4])] = core_edges;
+          if (source[port] >= 0 && order_record)
+            order_seen[source[port]].push_back(data[port][47:4]);
         end
     end
 
@@ -380,10 +385,12 @@ module lpf_top_tb;
     bit         valid;
     int         record;
 
+    // A reset pin low for a single edge is released before the reset reaches the node's flops, so the release
+    // waits for the assertion
     if (ring_rst_sample && !ring_rst_last) begin
-      ring.release_reset(ring_edges);
-      model.config_transfer(ring.registers, core_edge_at(ring_edge_time(ring_edges + RESET_EDGES - 1) +
-                                                         real'(TRANSFER_CYCLES) * RING_PERIOD) + 2);
+      ring_release_edge = ring_edges;
+      if (ring_reset_effective <= ring_edges)
+        ring_release();
     end
     if (!ring_rst_sample && ring_rst_last)
       ring_reset_effective = ring_edges + 2;
@@ -391,6 +398,8 @@ module lpf_top_tb;
     if (ring_edges == ring_reset_effective) begin
       ring.assert_reset(ring_edges);
       ring_checked = 1;
+      if (ring_rst_sample)
+        ring_release();
     end
 
     if (ring_checked) begin
@@ -425,6 +434,12 @@ module lpf_top_tb;
       ring_in_data  = 8'($urandom);
     end
   endtask
+
+  function automatic void ring_release();
+    ring.release_reset(ring_release_edge);
+    model.config_transfer(ring.registers, core_edge_at(ring_edge_time(ring_release_edge + RESET_EDGES - 1) +
+                                                       real'(TRANSFER_CYCLES) * RING_PERIOD) + 2);
+  endfunction
 
   function automatic string ring_trace();
     string text = "";
@@ -793,6 +808,14 @@ module lpf_top_tb;
     takes_window_from = absolute(1200);
     takes_window_to   = absolute(2199);
 
+    // Prefetched hits on lines that slice 1 never tracked send no event, in either epoch
+    for (int k = 0; k < 8; k++) begin
+      longint at = (k < 4 ? 700 : 1300) + 40 * (k % 4);
+      while (!slot_free(1, at))
+        at++;
+      schedule(1, at, line_of(1, 9, 'h777 + 37 * k), pc_of(4, 60), 4'd1, KIND_PF);
+    end
+
     wait_rel(1400);
     check_snapshot(0);
     check_levels();
@@ -958,6 +981,8 @@ module lpf_top_tb;
   task automatic run_quota();
     logic [43:0] base_p, base_r2, base_r3;
     int          misses;
+    longint      start;
+    int          next_line [PIDS];
 
     completion_latency = 20;
     hold[2]  = 1;
@@ -1056,12 +1081,65 @@ module lpf_top_tb;
     join
 
     wait_rel(1800);
+
+    // Every PID at a quota of 3 with its completions held. Each completion lets exactly one more request through,
+    // though its buffer has one line more to issue.
+    for (int pid = 0; pid < PIDS; pid++)
+      if (pid != 2)
+        ring_write(REG_QUOTA + pid, 16'd3);
+    while (!model.config_settled(core_edges))
+      @(core_done);
+    foreach (hold[pid]) begin
+      hold[pid]          = 1;
+      release_count[pid] = 0;
+      next_line[pid]     = 0;
+    end
+    start = relative_now() + 10;
+
+    // Long loops stay rolled. Verilator would unroll them into the one coroutine that holds every run, and the C++
+    // compile time of that coroutine grows steeply with its length.
+    /*verilator unroll_disable*/
+    for (int pid = 0; pid < PIDS; pid++)
+      stream(pid % SLICES, pc_of(16, pid), 4'(pid), line_of(pid % SLICES, 52 + pid / SLICES, 'h100), 1, 4,
+             start + 5 * (pid / SLICES), 1, KIND_MISS);
+    wait_rel(start + 100);
+    check_all_at_quota(3);
+    for (int round = 0; round < 4; round++) begin
+      int count = round == 2 ? 2 : 1;
+      foreach (release_count[pid])
+        release_count[pid] += count;
+      wait_edges(40);
+      /*verilator unroll_disable*/
+      for (int pid = 0; pid < PIDS; pid++) begin
+        longint at = relative_now() + 3;
+        for (int k = 0; k <= count; k++) begin
+          while (!slot_free(pid % SLICES, at))
+            at++;
+          schedule(pid % SLICES, at, line_of(pid % SLICES, 52 + pid / SLICES, 'h104) + 44'(next_line[pid]),
+                   pc_of(16, pid), 4'(pid), KIND_MISS);
+          next_line[pid]++;
+        end
+      end
+      wait_edges(60);
+      check_all_at_quota(3);
+    end
+    foreach (hold[pid])
+      hold[pid] = 0;
+    wait_edges(100);
     finish(2);
     misses = auto_misses[0 * PIDS + 7];
     $display("PID 7 beside the held PID: %0d demand accesses found their prefetch, %0d did not",
              auto_hits[0 * PIDS + 7], misses);
     if (misses > 6)
       bench_fail($sformatf("PID 7 lost its rate beside PID 2 at its quota: %0d demand accesses found no prefetch", misses));
+  endtask
+
+  task automatic check_all_at_quota(input int quota);
+    /*verilator unroll_disable*/
+    foreach (model.inflight[pid])
+      if (model.inflight[pid] != quota)
+        bench_fail($sformatf("PID %0d has %0d requests in flight with its completions held, expected its quota of %0d",
+                             pid, model.inflight[pid], quota));
   endtask
 
   // RUN: epochs and throttle levels
@@ -1106,6 +1184,26 @@ module lpf_top_tb;
     stream(2, pc_of(13, 5), 4'd6, line_of(2, 42, 'h100), 1, 120, 262, 16, KIND_TWO_THIRDS);
     stream(3, pc_of(13, 6), 4'd7, line_of(3, 43, 'h100), 1, 120, 262, 16, KIND_ONE_THIRD);
 
+    // PID 14 leaves epoch 1 at level 3; in epoch 2 its load goes on and thirteen more fill slice 5, and none issues
+    stream(5, pc_of(14, 0), 4'd14, line_of(5, 44, 'h100), 1, 14, 270, 12, KIND_MISS);
+    stream(5, pc_of(14, 0), 4'd14, line_of(5, 44, 'h10e), 1, 6, 545, 10, KIND_MISS);
+    /*verilator unroll_disable*/
+    for (int load = 1; load < STREAMS; load++)
+      stream(5, pc_of(14, load), 4'd14, line_of(5, 45, 'h1000 * load), 1, 4, 600 + 8 * load, 1, KIND_MISS);
+
+    // PID 12 issues four lines in each of epochs 2 to 4, too few to move its level. In epoch 5 demand hits use
+    // nine of them and a new load issues eight, so with ACC_HIGH at 16 the PID is at level 0.
+    /*verilator unroll_disable*/
+    for (int load = 0; load < 3; load++)
+      stream(4, pc_of(15, 1 + load), 4'd12, line_of(4, 46, 'h100 + 'h40 * load), 1, 4, 600 + 500 * load, 1, KIND_MISS);
+    /*verilator unroll_disable*/
+    for (int load = 0; load < 3; load++)
+      for (int k = 0; k < 3; k++)
+        schedule(4, 2120 + 24 * load + 8 * k, line_of(4, 46, 'h105 + 'h40 * load) + 44'(k), pc_of(15, 9), 4'd12,
+                 KIND_PF);
+    stream(4, pc_of(15, 4), 4'd12, line_of(4, 46, 'h1c0), 1, 4, 2200, 1, KIND_MISS);
+    stream(4, pc_of(15, 4), 4'd12, line_of(4, 46, 'h1c4), 1, 4, 2220, 16, KIND_MISS);
+
     wait_rel(720);
     check_snapshot(3);
     check_levels();
@@ -1115,10 +1213,18 @@ module lpf_top_tb;
     wait_rel(1740);
     check_snapshot(3);
     check_levels();
+
+    // After the levels of epoch 4 are known
+    wait_rel(2120);
+    ring_write(REG_ACC_HIGH, 16'd16);
     wait_rel(2240);
     check_snapshot(3);
     check_levels();
-    finish(3);
+    ring_write(REG_STAT_PID, 16'd12);
+    wait_rel(2600);
+    check_levels();
+    check_snapshot(12);
+    finish(12);
   endtask
 
   // RUN: configuration ring
@@ -1376,6 +1482,20 @@ module lpf_top_tb;
         wait_edges(200);
       end
     end
+
+    // A reset pin low for one ring edge still drops every symbol in flight in the node
+    ring_write(REG_STAT_PID, 16'd7);
+    ring_wait_idle();
+    for (int k = 0; k < 16; k++)
+      ring_push(1, 8'(k * 23 + 1));
+    repeat (8) @(ring_done);
+    ring_rst_n = 1'b0;
+    @(ring_done);
+    ring_rst_n = 1'b1;
+    ring_wait_idle();
+    repeat (12) @(ring_done);
+    expect_register(REG_STAT_PID, 16'd0);
+
     wait_rel(relative_now() + 100);
     finish(0);
   endtask
@@ -1419,11 +1539,10 @@ module lpf_top_tb;
 
   task automatic run_tagstress();
     logic [43:0] base_a, base_b;
-    logic [43:0] pool [$];
-    longint      at;
+    logic [43:0] pool [2][$];
+    longint      at [2];
     int          drops_after_first, drops_after_second;
     int          useful_first, useful_second;
-    int          candidates_before;
 
     bring_up({REG_DRAIN, REG_EPOCH_LOG2, REG_STAT_PID, REG_ACC_HIGH, REG_ACC_MID, REG_ACC_LOW},
              {16'd280, 16'd9, 16'd3, 16'd0, 16'd0, 16'd0});
@@ -1436,38 +1555,58 @@ module lpf_top_tb;
 
     // Later, a load over lines written during the stress: all are still tracked, so it proposes nothing new
     stream(0, pc_of(25, 5), 4'd5, base_b + 44'd28, 1, 8, 1400, 8, KIND_MISS);
-    wait_rel(540);
-    for (int k = 4; k < 79; k++)
-      if (presented_at.exists(line_key(0, base_a + 44'(2 * k))) && model.slice[0].tracked(base_a + 44'(2 * k)))
-        pool.push_back(base_a + 44'(2 * k));
-    if (pool.size() < 40)
-      bench_fail($sformatf("bench: only %0d lines in the pool", pool.size()));
 
-    // Epoch 2: a prefetched hit in every free cycle of slice 0
+    // In slice 1 another load takes way 0 of the same sets first, so that the pool's lines and their updates are in
+    // way 1
+    stream(1, pc_of(25, 6), 4'd13, line_of(1, 81, 'h100), 2, 75, 262, 3, KIND_MISS);
+    stream(1, pc_of(25, 7), 4'd3, line_of(1, 80, 'h100), 2, 75, 490, 3, KIND_MISS);
+
+    // Epoch 2: a prefetched hit in every free cycle of slice 0, then of slice 1. Candidate and update take turns, so
+    // slice 0's other load still issues during the stress.
     model.demand_doubt = 1;
-    candidates_before = presents_per_port[0] + presents_per_port[1];
-    at = 560;
-    foreach (pool[i]) begin
-      while (!slot_free(0, at))
-        at++;
-      schedule(0, at, pool[i], pc_of(25, 3), 4'd3, KIND_PF);
-      at++;
+    for (int number = 0; number < 2; number++) begin
+      wait_rel(number == 0 ? 540 : 720);
+      for (int k = 4; k < 79; k++) begin
+        logic [43:0] line = line_of(number, 80, 'h100) + 44'(2 * k);
+        if (presented_at.exists(line_key(number, line)) && model.slice[number].tracked(line))
+          pool[number].push_back(line);
+      end
+      if (pool[number].size() < 40)
+        bench_fail($sformatf("bench: only %0d lines in the pool of slice %0d", pool[number].size(), number));
+      at[number] = relative_now() + 20;
+      foreach (pool[number][i]) begin
+        while (!slot_free(number, at[number]))
+          at[number]++;
+        schedule(number, at[number], pool[number][i], pc_of(25, 3), 4'd3, KIND_PF);
+        at[number]++;
+      end
+      if (number == 0) begin
+        wait_rel(570);
+        order_seen[0].delete();
+        order_record = 1;
+        wait_rel(at[0]);
+        order_record = 0;
+        if (order_seen[0].size() < 3)
+          bench_fail($sformatf("slice 0 presented %0d candidates while prefetched hits filled its demand queue",
+                               order_seen[0].size()));
+      end
     end
-    wait_rel(at + 60);
+    wait_rel(at[1] + 60);
     model.demand_doubt = 0;
-    if (presents_per_port[0] + presents_per_port[1] - candidates_before < 4)
-      bench_fail("candidates stopped while prefetched hits filled the demand queue");
     wait_rel(900);
     read_drops(drops_after_first);
 
     // Epoch 3: the same lines again, slowly
-    at = 1060;
-    foreach (pool[i]) begin
-      while (!slot_free(0, at))
-        at++;
-      schedule(0, at, pool[i], pc_of(25, 4), 4'd3, KIND_PF);
-      at += 4;
+    for (int number = 0; number < 2; number++) begin
+      at[number] = 1060;
+      foreach (pool[number][i]) begin
+        while (!slot_free(number, at[number]))
+          at[number]++;
+        schedule(number, at[number], pool[number][i], pc_of(25, 4), 4'd3, KIND_PF);
+        at[number] += 4;
+      end
     end
+
     wait_rel(1300);
     read_snapshot(KIND_USEFUL, useful_first);
     check_snapshot(3);
@@ -1476,10 +1615,10 @@ module lpf_top_tb;
     read_snapshot(KIND_USEFUL, useful_second);
     read_drops(drops_after_second);
     $display("tag stress: %0d prefetched hits, %0d useful in the fast pass, %0d dropped, %0d useful in the slow pass",
-             pool.size(), useful_first, drops_after_first, useful_second);
-    if (useful_first + drops_after_first != pool.size())
+             pool[0].size() + pool[1].size(), useful_first, drops_after_first, useful_second);
+    if (useful_first + drops_after_first != pool[0].size() + pool[1].size())
       bench_fail($sformatf("fast pass: %0d useful events and %0d dropped updates for %0d prefetched hits",
-                           useful_first, drops_after_first, pool.size()));
+                           useful_first, drops_after_first, pool[0].size() + pool[1].size()));
     if (drops_after_second != drops_after_first)
       bench_fail($sformatf("the slow pass dropped %0d updates", drops_after_second - drops_after_first));
     if (useful_second != drops_after_first)
@@ -1507,6 +1646,8 @@ module lpf_top_tb;
   task automatic run_stream_break();
     logic [43:0] array [4];
     logic [43:0] base_b;
+    logic [43:0] order_expected [SLICES][$];
+    longint      start;
 
     bring_up({REG_DRAIN}, {16'd280});
     for (int i = 0; i < 4; i++)
@@ -1551,7 +1692,150 @@ module lpf_top_tb;
     schedule(2, 1120, line_of(2, 103, 'h804), pc_of(28, 16), 4'd5, KIND_MISS);
 
     wait_rel(1160);
+
+    // After a core reset every slice fills its buffers while its PID has a quota of 0, so that nothing issues. The
+    // quota then opens, and each slice must issue its buffers' lines by priority, highest first, lowest number first.
+    for (int number = 0; number < SLICES; number++)
+      ring_write(REG_QUOTA + 8 + number, 16'd0);
+    core_reset(12);
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++)
+      plan_fill(number);
+
+    // Slice 2 goes on with a load trained before the reset, which must find its entry cleared
+    schedule(2, 365, line_of(2, 117, 'h104), pc_of(27, 17), 4'd5, KIND_MISS);
+
+    wait_rel(380);
+    while (!model.config_settled(core_edges))
+      @(core_done);
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++) begin
+      issue_order(number, order_expected[number]);
+      order_seen[number].delete();
+    end
+    order_record = 1;
+    for (int number = 0; number < SLICES; number++)
+      ring_write(REG_QUOTA + 8 + number, 16'd255);
+    check_issue_order(order_expected);
+    order_record = 0;
+
+    // Then a load of each slice jumps and reloads its own buffer, and a new load takes the buffer with the lowest
+    // priority, lowest number first. A probe at every load's next line shows which buffers are still held.
+    start = relative_now() + 20;
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++)
+      plan_victim(number, start + 12 * number, start + 140 + 40 * number);
+    wait_rel(start + 140 + 40 * SLICES + 60);
     finish(0);
+  endtask
+
+  // Line k of a load in the buffer fill; the first load passes on line 0 and runs below it
+  function automatic logic [43:0] fill_line(input int number, input int load, input int k);
+    int stride = load == 0 ? -1 : load % 3 == 0 ? -3 : load % 3 == 1 ? 1 : 2;
+    logic [43:0] base = load == 0 ? 44'd3 : line_of(number, 110, 'h1000 * load);
+    return base + 44'(longint'(k) * longint'(stride));
+  endfunction
+
+  // First line of a load that its buffer expects after the fill
+  function automatic int fill_next(input int load);
+    return load == 0 ? 4 : 5;
+  endfunction
+
+  // Advances after the fill: buffer s - 1 of slice s gains two, and buffers s and s + 6 saturate at priority 7, so
+  // that they issue one after the other
+  function automatic int fill_advances(input int number, input int load);
+    if (load == (number + 13) % STREAMS)
+      return 2;
+    if (load == number || load == (number + 6) % STREAMS)
+      return 7;
+    return 0;
+  endfunction
+
+  task automatic plan_fill(input int number);
+    logic [3:0] pid = 4'(8 + number);
+    longint     at;
+
+    // A load trained before edge 262 is ignored, as is the access of the first load at edge 261
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++)
+      schedule(number, 200 + k, line_of(number, 120, 'h100) + 44'(k), pc_of(45, 20), pid, KIND_MISS);
+    schedule(number, 261, fill_line(number, 0, -1), pc_of(44, 0), pid, KIND_MISS);
+
+    // Fourteen loads in consecutive cycles take buffers 0 to 13. Every load but the first has a fifth access, which
+    // advances its new buffer to priority 5, from which each later allocation lowers it by one.
+    /*verilator unroll_disable*/
+    for (int load = 0; load < STREAMS; load++)
+      for (int k = 0; k < (load == 0 ? 4 : 5); k++)
+        schedule(number, 262 + 5 * load + k, fill_line(number, load, k), pc_of(44, load), pid, KIND_MISS);
+
+    // Three buffers gain priority by advances, and a plain hit on the next line of a fourth changes nothing
+    at = 340;
+    /*verilator unroll_disable*/
+    for (int load = 0; load < STREAMS; load++)
+      for (int k = 0; k < fill_advances(number, load); k++) begin
+        schedule(number, at, fill_line(number, load, fill_next(load) + k), pc_of(44, load), pid, KIND_MISS);
+        at++;
+      end
+    schedule(number, 360, fill_line(number, (number + 3) % STREAMS, fill_next((number + 3) % STREAMS)), pc_of(46, 21),
+             pid, KIND_HIT);
+  endtask
+
+  // Every buffer's four lines, by priority and then by number, as the model holds them
+  task automatic issue_order(input int number, output logic [43:0] lines [$]);
+    lpf_slice_model partition = model.slice[number];
+    lines.delete();
+    /*verilator unroll_disable*/
+    for (int rank = 7; rank >= 0; rank--)
+      for (int index = 0; index < STREAMS; index++)
+        if (partition.buffer[index].valid && partition.buffer[index].rank == rank)
+          for (int k = 0; k < depth_of_level(0); k++)
+            lines.push_back(partition.buffer[index].expected +
+                            44'(longint'(k) * longint'(partition.buffer[index].stride)));
+  endtask
+
+  task automatic check_issue_order(input logic [43:0] expected [SLICES][$]);
+    int waited = 0;
+    bit done   = 0;
+    while (!done) begin
+      @(core_done);
+      done = 1;
+      for (int number = 0; number < SLICES; number++)
+        if (order_seen[number].size() < expected[number].size())
+          done = 0;
+      if (++waited > 2000) begin
+        string counts = "";
+        for (int number = 0; number < SLICES; number++)
+          counts = {counts, $sformatf(" %0d of %0d", order_seen[number].size(), expected[number].size())};
+        bench_fail({"the buffers did not issue all their lines after their quota opened:", counts});
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++) begin
+      if (order_seen[number].size() != expected[number].size())
+        bench_fail($sformatf("slice %0d presented %0d requests after its quota opened, expected %0d", number,
+                             order_seen[number].size(), expected[number].size()));
+      foreach (expected[number][i])
+        if (order_seen[number][i] !== expected[number][i])
+          bench_fail($sformatf("slice %0d: request %0d after the quota opened is line %h, expected %h by priority",
+                               number, i, order_seen[number][i], expected[number][i]));
+    end
+  endtask
+
+  task automatic plan_victim(input int number, input longint first, input longint probes);
+    logic [3:0] pid    = 4'(8 + number);
+    int         reload = (number + 9) % STREAMS;
+    longint     at     = probes;
+
+    stream(number, pc_of(44, reload), pid, line_of(number, 111, 'h1000), 1, 4, first, 1, KIND_MISS);
+    stream(number, pc_of(47, 22), pid, line_of(number, 111, 'h2000), 1, 4, first + 6, 1, KIND_MISS);
+    /*verilator unroll_disable*/
+    for (int load = 0; load < STREAMS; load++) begin
+      schedule(number, at, fill_line(number, load, fill_next(load) + fill_advances(number, load)), pc_of(48, 30 + load),
+               pid, KIND_MISS);
+      at += 2;
+    end
+    schedule(number, at, line_of(number, 111, 'h1004), pc_of(48, 44), pid, KIND_MISS);
+    schedule(number, at + 2, line_of(number, 111, 'h2004), pc_of(48, 45), pid, KIND_MISS);
   endtask
 
   task automatic inject_at(input longint at, input int pid);
@@ -1601,6 +1885,7 @@ module lpf_top_tb;
     takes_window_from    = -1;
     takes_window_to      = -1;
     takes_in_window      = 0;
+    order_record         = 0;
     ring_serves          = 0;
     foreach (previous_valid[port]) begin
       previous_valid[port]    = 0;
