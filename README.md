@@ -18,8 +18,9 @@ their abstract, typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained requests per 1,000 cycles | at least 1,900 | 2,000 | bench `workload`, RTL |
-| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice | bench `latency`, RTL |
+| Sustained requests per 1,000 cycles | at least 1,900 | 1,999 | bench `workload`, RTL of commit 3800fd1 |
+| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice | bench `latency`, RTL of commit 3800fd1 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 90%, partition 93% and 100% | `make mutants`, commit 3800fd1 |
 | Partition cells at first synthesis | about 24,000 | 23,578 (STREAMS 14) | runs/streams_sizing.rst |
 | Partition setup at SS after global placement | within 5% of 1.176 ns | WNS 0, worst +105 ps | runs/slice_place.rst |
 | Partition utilization | 53% | 54.2% at global placement | runs/slice_place.rst |
@@ -35,13 +36,19 @@ their abstract, typical-only views and are estimates.
 
 Closed: the specification (`doc/interface.rst`), the plan with its derived sizes (`doc/plan.rst`), the review table
 (`doc/design_review.rst`), the full RTL at its specified size, the reference model and the self-checking bench, which
-passes at both levels, and both levels placed at 850 MHz.
+passes at both levels and catches enough mutants at both, and both levels placed at 850 MHz. Our own scan shift
+simulation (`make scan-shift`) shifts all 2,428 scan flops of the placed partition through its 4 chains of 607, and
+the four-state reset simulation (`make reset-x`) finds no unknown control output after reset.
+
+The mutation survivors left are listed with their reasons in runs/mutants.rst: three change no output
+(registers reloaded before use, a write-buffer state that cannot occur), two sit in the SRAM simulation models and
+change nothing the design reads, and one is bit 9 of a 16-bit drop counter, which no short run reaches.
 
 Open: the spine is twice the planned 15,000 cells, and a region that held its logic at the bottom of the spine, as
 the plan places it, lost 58 to 67 ps and overflowed in global route, so the spine is placed unfenced beside rows 0
-to 2 (runs/top_place.rst). Clock trees, routing, GDS and the full sign-off at both levels; flat timing across both levels; the scan shift
-and four-state reset simulations; IR drop with the bump map; coverage in CI. The design is not signed off. Items that
-the sign-off command reports as missed stand in `signoff/pending` with their figures.
+to 2 (runs/top_place.rst). Clock trees, routing, GDS and the full sign-off at both levels; flat timing across both
+levels; the scan shift of the top's chains; IR drop with the bump map; coverage in CI; RTL freeze. The design is not
+signed off, and no level has a recorded full sign-off run yet.
 
 ## Use
 
