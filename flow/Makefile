@@ -18,8 +18,8 @@ ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(THREADS)
 
-.PHONY: slice-synth slice-place slice-flow-check slice-flow-check-bad slice-timing slice-floorplan-check slice-floorplan-check-bad \
-	slice-early slice-clean
+.PHONY: slice-synth slice-place slice-gds slice-flow-check slice-flow-check-bad slice-timing slice-floorplan-check \
+	slice-floorplan-check-bad slice-early slice-clean
 
 # SYNTHESIS
 # ABC maps to LVT alone, which keeps SLVT to the paths that timing repair later moves to it
@@ -36,6 +36,11 @@ slice-flow-check:
 	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=3_9_flow_check \
 		CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
 		CHECK_SDC="$(CURDIR)/../constraints/lpf_slice_driver.sdc $(CURDIR)/../constraints/lpf_slice.sdc"
+
+# PLACEMENT TO GDS
+# Detailed placement, clock tree and its repair, global and detailed routing, fill, final report and the merged GDS
+slice-gds: slice-place
+	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' finish
 
 # Placed timing at SS, beside the flow's own estimate from its metrics
 SLICE_STAGE ?= 3_3_place_gp

@@ -33,6 +33,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# WIRE PARASITICS
+export LAYER_PARASITICS_FILE = $(LPF_SCRIPTS)/wire_rc.tcl
+
 # FLOORPLAN
 export SLICE_UTILIZATION = 0.53
 export SLICE_ASPECT      = 1.5
@@ -53,6 +56,32 @@ export POST_GLOBAL_PLACE_TCL         = $(LPF_SCRIPTS)/supply_connect.tcl
 export SCAN_CHAINS                   = 4
 export SCAN_BUFFER                   = BUFx2_ASAP7_75t_L
 
+# CLOCK TREE
+# The SRAM clock pins leave the clock net for the tree builder and get buffers of their own on the register tree after
+# it. Timing is then repaired in our own hook, once the SDC has been read again against the built tree.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(LPF_DESIGN)/sram_clocks.tcl
+export POST_CTS_TCL           = $(LPF_DESIGN)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LPF_SDC                = $(SDC_FILE)
+
+# TIMING REPAIR
+# In the first routed run setup came out 30 ps worse after detailed routing than at global route, so repair after the
+# tree and at global route keeps that much. The hooks set it, so the floorplan's repair runs without it.
+export ROUTE_SETUP_MARGIN   = 30
+export PRE_GLOBAL_ROUTE_TCL = $(LPF_DESIGN)/route_margin.tcl
+
+# Hold inside the partition reads 4 to 6 ps worse in flat timing across both levels than alone, and detailed routing
+# took another 7 ps from the global route's figure
+export HOLD_SLACK_MARGIN = 15
+
+# The scan enable tree, buffered to the slew limit at global route, came out up to 16% over it after detailed routing
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# FINISHING
+# The fake SRAMs have no layout, so the merged GDS holds them as empty cells
+export GDS_ALLOW_EMPTY = fake.*
