@@ -18,7 +18,7 @@ ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(THREADS)
 
-.PHONY: slice-synth slice-place slice-gds slice-flow-check slice-flow-check-bad slice-timing slice-floorplan-check \
+.PHONY: slice-synth slice-place slice-gds slice-views slice-flow-check slice-flow-check-bad slice-timing slice-floorplan-check \
 	slice-floorplan-check-bad slice-early slice-clean
 
 # SYNTHESIS
@@ -41,6 +41,12 @@ slice-flow-check:
 # Detailed placement, clock tree and its repair, global and detailed routing, fill, final report and the merged GDS
 slice-gds: slice-place
 	$(ORFS_SLICE) DONT_USE_CELLS='$(SLICE_DONT_USE)' finish
+
+# Hand-off views of the routed partition for the top, written beside its build
+slice-views:
+	$(MAKE) --no-print-directory top-views TOP_THREADS=$(THREADS) VIEW_WORK=$(SLICE_WORK)/views \
+		SLICE_VIEWS=$(abspath $(SLICE_WORK)/views/$(FLOW_VARIANT)) \
+		SLICE_VIEW_ODB=$(abspath $(SLICE_RESULTS)/6_final.odb) SLICE_VIEW_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef)
 
 # Placed timing at SS, beside the flow's own estimate from its metrics
 SLICE_STAGE ?= 3_3_place_gp
@@ -108,13 +114,18 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-views top-synth top-place top-report top-congestion: export OMP_NUM_THREADS = $(TOP_THREADS)
 
 # PARTITION VIEWS
-# Abstract and one Liberty view per corner, each in its own session, from the partition's placed database
+# Abstract and one Liberty view per corner, each in its own session, from the partition's placed database unless a
+# routed database and its parasitics are given
+VIEW_WORK       ?= $(TOP_WORK)/views
+SLICE_VIEW_ODB  ?= $(abspath $(SLICE_RESULTS)/3_3_place_gp.odb)
+SLICE_VIEW_SPEF ?=
+
 top-views:
 	for corner in slow typ fast; do \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
-			DESIGN_CONFIG=lpf_slice/config.mk WORK_HOME=$(TOP_WORK)/views FLOW_VARIANT=$(FLOW_VARIANT) \
+			DESIGN_CONFIG=lpf_slice/config.mk WORK_HOME=$(VIEW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 			NUM_CORES=$(TOP_THREADS) RUN_SCRIPT=$(CURDIR)/lpf_top/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) SLICE_ODB=$(abspath $(SLICE_RESULTS)/3_3_place_gp.odb) \
+			VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) SLICE_ODB=$(SLICE_VIEW_ODB) SLICE_SPEF=$(SLICE_VIEW_SPEF) \
 			SLICE_SDC=$(abspath ../constraints/lpf_slice.sdc) || exit 1; \
 	done
 

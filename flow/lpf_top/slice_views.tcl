@@ -7,9 +7,21 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(SLICE_ODB)
+
+# A routed partition is timed through its own tree with its extracted parasitics, and the port delays count from the
+# tree's mean arrival. A placed one is timed with ideal clocks and estimated wires.
+set routed [expr {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SLICE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SLICE_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The top's tree drives the clock pin, so no source latency enters the arcs
 set_clock_latency -source 0 [all_clocks]
