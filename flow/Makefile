@@ -19,7 +19,7 @@ ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS)
 
 .PHONY: slice-synth slice-place slice-gds slice-views slice-flow-check slice-flow-check-bad slice-timing slice-floorplan-check \
-	slice-floorplan-check-bad slice-early slice-clean
+	slice-floorplan-check-bad slice-vt-check slice-vt-check-bad slice-early slice-clean
 
 # SYNTHESIS
 # ABC maps to LVT alone, which keeps SLVT to the paths that timing repair later moves to it
@@ -81,6 +81,20 @@ slice-floorplan-check-bad:
 	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS="lpf_slice/config.mk ../tests/cases/lpf_slice_max_layer_m7.mk" \
 		$(CHECK_FLOORPLAN) > $(SLICE_WORK)/cases/max_layer_m7.log; test $$? -eq 1
 	grep -E "Signal routing within M1 to M6 +M2 to M7 +MISS" $(SLICE_WORK)/cases/max_layer_m7.log
+
+# SLVT SHARE
+CHECK_VT_SHARE = openroad -no_init -no_splash -exit ../scripts/check_vt_share.tcl
+
+slice-vt-check:
+	CHECK_ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb $(CHECK_VT_SHARE)
+
+# A copy of the database with every LVT cell swapped for its SLVT twin must fail
+slice-vt-check-bad:
+	mkdir -p $(SLICE_WORK)/cases
+	CASE_ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb CASE_OUT=$(SLICE_WORK)/cases/all_slvt.odb \
+		openroad -no_init -no_splash -exit ../tests/cases/lpf_slice_all_slvt.tcl
+	CHECK_ODB=$(SLICE_WORK)/cases/all_slvt.odb $(CHECK_VT_SHARE) > $(SLICE_WORK)/cases/all_slvt.log; test $$? -eq 1
+	grep -E "SLVT at most 25% of cells .* MISS" $(SLICE_WORK)/cases/all_slvt.log
 
 # SIGNOFF, CONSTRAINTS AND TAPS
 slice-early:
