@@ -1,10 +1,13 @@
 include = "signoff/lpf_slice.limits.toml"
 design = "designs/lpf_slice.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/lpf_slice/results/asap7/lpf_slice/base/1_2_yosys.v"
-odb = "build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.odb"
-gds = "build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.gds"
+synth = "build/flow/lpf_slice/results/asap7/lpf_slice/$variant/1_2_yosys.v"
+odb = "build/flow/lpf_slice/results/asap7/lpf_slice/$variant/6_final.odb"
+gds = "build/flow/lpf_slice/results/asap7/lpf_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
