@@ -20,8 +20,20 @@ reset-x:
 # Scan shift through the partition's chains on its latest database, and its failing case
 SLICE_ODB ?= build/flow/lpf_slice/results/asap7/lpf_slice/base/3_3_place_gp.odb
 scan-shift:
-	scripts/check_scan_shift.sh lpf_slice $(SLICE_ODB) 4
+	scripts/check_scan_shift.sh lpf_slice $(SLICE_ODB)
 	tests/cases/scan_break.sh $(SLICE_ODB)
+
+# Scan shift through the top's 11 chains, each partition instance being the routed partition's netlist, and its failing
+# case, a copy of the top with a column chain and a spine chain cut
+.PHONY: top-scan-shift top-scan-shift-bad
+
+TOP_ODB         ?= build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb
+SLICE_FINAL_ODB ?= build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.odb
+top-scan-shift:
+	scripts/check_scan_shift.sh lpf_top $(TOP_ODB) $(SLICE_FINAL_ODB)
+
+top-scan-shift-bad:
+	tests/cases/scan_break_top.sh $(TOP_ODB) $(SLICE_FINAL_ODB)
 
 # PARTITION TO GLOBAL PLACEMENT
 place:

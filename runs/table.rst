@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row a run that decided something. Slack is in ps at SS with 5% OCV and 35 ps uncertainty unless noted, hold with
-ideal clocks before the clock tree. Area is the standard-cell area with taps, from the flow's metrics.
+One row a run that decided something. Slack is in ps at SS with 5% OCV and 35 ps uncertainty unless noted. Hold is at
+FF, with ideal clocks before the clock tree. Area is the standard-cell area with taps, from the flow's metrics.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,13 @@ ideal clocks before the clock tree. Area is the standard-cell area with taps, fr
      - not run
      - not kept
      - top_place.rst
+   * - Partition routed, sign-off
+     - lpf_slice
+     - GDS, SIGNOFF PASS
+     - 0 (+41.7)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,177
+     - slice_route.rst

@@ -62,10 +62,14 @@ result "Core bottom on a row and an M4 pitch" "[um $dbu [$core yMin]] um" \
 result "Core in whole rows" "[expr {double([$core dy]) / $row_height}] rows" [expr {[$core dy] % $row_height == 0}]
 
 # UTILIZATION
-# The outline comes from the synthesized netlist; port buffers and early repair add a little, so 2 points are allowed
+# The outline comes from the synthesized netlist; port buffers and early repair add a little, so 2 points are allowed.
+# Filler and decap cells of a routed database are left out.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {$cell_area / (double([$core dx]) * [$core dy])}]

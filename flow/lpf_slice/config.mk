@@ -69,7 +69,7 @@ export LPF_SDC                = $(SDC_FILE)
 # In the first routed run setup came out 30 ps worse after detailed routing than at global route, so repair after the
 # tree and at global route keeps that much. The hooks set it, so the floorplan's repair runs without it.
 export ROUTE_SETUP_MARGIN   = 30
-export PRE_GLOBAL_ROUTE_TCL = $(LPF_DESIGN)/route_margin.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LPF_SCRIPTS)/route_margin.tcl
 
 # Hold inside the partition reads 4 to 6 ps worse in flat timing across both levels than alone, and detailed routing
 # took another 7 ps from the global route's figure

@@ -1,0 +1,15 @@
+name,figure,value
+lpf_slice,bench_obs_to_req_cycles,9
+lpf_slice,bench_requests_per_kcycle,1999
+lpf_slice,cell_area_um2,3177.22
+lpf_slice,core_area_um2,8877.7
+lpf_slice,die_area_um2,9159.04
+lpf_slice,excepted_endpoints,0
+lpf_slice,exceptions,2
+lpf_slice,hold_slack_ns,0.010357
+lpf_slice,period_ns,1.176
+lpf_slice,power_mw,25.4626
+lpf_slice,setup_slack_ns,0.041713
+lpf_slice,synth_cells,23732
+lpf_slice,timed_endpoints,10420
+lpf_slice,wire_length_um,172081
