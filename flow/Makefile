@@ -96,6 +96,21 @@ slice-vt-check-bad:
 	CHECK_ODB=$(SLICE_WORK)/cases/all_slvt.odb $(CHECK_VT_SHARE) > $(SLICE_WORK)/cases/all_slvt.log; test $$? -eq 1
 	grep -E "SLVT at most 25% of cells .* MISS" $(SLICE_WORK)/cases/all_slvt.log
 
+# The top's own standard cells, on any stage of the top, with the same failing case
+.PHONY: top-vt-check top-vt-check-bad
+
+TOP_STAGE ?= 3_3_place_gp
+
+top-vt-check:
+	CHECK_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb $(CHECK_VT_SHARE)
+
+top-vt-check-bad:
+	mkdir -p $(TOP_WORK)/cases
+	CASE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb CASE_OUT=$(TOP_WORK)/cases/all_slvt.odb \
+		openroad -no_init -no_splash -exit ../tests/cases/lpf_slice_all_slvt.tcl
+	CHECK_ODB=$(TOP_WORK)/cases/all_slvt.odb $(CHECK_VT_SHARE) > $(TOP_WORK)/cases/all_slvt.log; test $$? -eq 1
+	grep -E "SLVT at most 25% of cells .* MISS" $(TOP_WORK)/cases/all_slvt.log
+
 # SIGNOFF, CONSTRAINTS AND TAPS
 slice-early:
 	cd .. && signoff run signoff/lpf_slice.toml -j $(THREADS) --out build/flow/lpf_slice/signoff_early \
@@ -215,8 +230,8 @@ top-floorplan-check: ../$(TOP_EARLY_RESULTS)/lpf_top.v
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_CHECK_VARIANT) SLICE_VIEWS=$(TOP_CHECK_VIEWS) do-1_synth do-floorplan
 	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS=lpf_top/config.mk $(CHECK_TOP_FLOORPLAN)
 
-# Two inputs that must fail: a copy of the database with a right-column partition in R0, and settings without the
-# M7 mesh stripes
+# Three inputs that must fail: a copy of the database with a right-column partition in R0, settings without the M7
+# mesh stripes, and settings with a 44 um spine, which give a wider die than the plan's
 top-floorplan-check-bad:
 	mkdir -p $(TOP_WORK)/cases
 	CASE_ODB=$(TOP_CHECK_ODB) CASE_OUT=$(TOP_WORK)/cases/slice_r0.odb \
@@ -227,6 +242,9 @@ top-floorplan-check-bad:
 	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS="lpf_top/config.mk ../tests/cases/lpf_top_no_mesh.mk" \
 		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/no_mesh.log; test $$? -eq 1
 	grep -E "Mesh setting.* MISS" $(TOP_WORK)/cases/no_mesh.log
+	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS="lpf_top/config.mk ../tests/cases/lpf_top_wide_spine.mk" \
+		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/wide_spine.log; test $$? -eq 1
+	grep -E "Die width of the columns.* MISS" $(TOP_WORK)/cases/wide_spine.log
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/lpf_top/$(FLOW_VARIANT) $(TOP_REPORTS) \

@@ -28,7 +28,7 @@ foreach file $::env(CHECK_SETTINGS) {
   }
   close $channel
 }
-foreach key {MESH_PERIOD MESH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach key {SIDE_MARGIN SPINE_WIDTH MESH_PERIOD MESH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key]} {
     puts "check_floorplan_top: setting $key not found in $::env(CHECK_SETTINGS)"
     exit 2
@@ -78,7 +78,6 @@ set channel [expr {$pitch - $slice_height}]
 result "Channels at most 10 um" "[um $dbu $channel] um (partition [um $dbu $slice_height] um tall)" \
   [expr {$channel >= 0 && $channel <= round(10.0 * $dbu)}]
 set planned_pitch [expr {(($slice_height + $step - 1) / $step) * $step}]
-result "Die four row pitches tall" "[um $dbu [$die dy]] um" [expr {[$die dy] == 4 * $planned_pitch}]
 
 # COLUMNS
 # Column edges lie on a 1.728 um grid, so the margins and the spine are their nominal widths rounded up to it
@@ -104,6 +103,30 @@ set measured "west [um $dbu $west_margin], east [um $dbu $east_margin] um"
 result "Side margins 6 um (up to one 1.728 um step more)" $measured \
   [expr {min($west_margin, $east_margin) >= $margin_target \
     && max($west_margin, $east_margin) < $margin_target + $column_step}]
+
+# DIE
+# Two margins, two partitions and the spine wide, each column edge on the grid, and four row pitches tall. The
+# settings must give the same die, since the flow builds it from them.
+proc die_width {margin spine slice_width column_step} {
+  set left [expr {(($margin + $column_step - 1) / $column_step) * $column_step}]
+  set right [expr {(($left + $slice_width + $spine + $column_step - 1) / $column_step) * $column_step}]
+  return [expr {$right + $slice_width + $left}]
+}
+
+set planned_width [die_width $margin_target $spine_target $slice_width $column_step]
+set planned_height [expr {4 * $planned_pitch}]
+set settings_width [die_width [expr {round([dict get $settings SIDE_MARGIN] * $dbu)}] \
+  [expr {round([dict get $settings SPINE_WIDTH] * $dbu)}] $slice_width $column_step]
+set area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+set measured [format "%s x %s um, %.0f um2" [um $dbu [$die dx]] [um $dbu [$die dy]] $area]
+if {$settings_width != $planned_width} {
+  append measured ", settings [um $dbu $settings_width] wide"
+}
+set pass [expr {[$die dx] == $planned_width && [$die dy] == $planned_height && $settings_width == $planned_width}]
+if {!$pass} {
+  append measured ", plan [um $dbu $planned_width] x [um $dbu $planned_height]"
+}
+result "Die width of the columns, height of four row pitches" $measured $pass
 
 # Slice 2r left in R0 and slice 2r+1 right in MY, in row r from the top
 dict for {k inst} [lsort -stride 2 -integer -index 0 $slices] {

@@ -4,15 +4,20 @@ if {![info exists ::env(CHECK_ODB)]} {
 }
 
 # SLVT SHARE
-# Logic cells only: taps, fill and decap (LEF classes CORE WELLTAP and CORE SPACER) and the macros are not counted
+# Logic cells only: taps, fill and decap (LEF classes CORE WELLTAP and CORE SPACER), SRAMs and partitions are not
+# counted
 set limit 0.25
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
 set counts {}
+set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [string match lpf_* [$master getName]]} {
+    dict incr partitions [$master getName]
+  }
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   incr cells
   if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [$master getName] -> flavour]} {
@@ -30,6 +35,9 @@ if {!$cells} {
 }
 
 set share [expr {double($slvt) / $cells}]
+dict for {name count} $partitions {
+  puts "Standard cells of [$block getName] alone. The $count $name instances are counted in the partition's own check."
+}
 dict for {flavour count} $counts {
   puts [format "%-6s %6d cells  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
 }

@@ -1,0 +1,1 @@
+export SPINE_WIDTH = 44
