@@ -68,7 +68,7 @@ slice-flow-check-bad:
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit ../scripts/check_floorplan.tcl
 
 slice-floorplan-check:
-	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=lpf_slice/config.mk $(CHECK_FLOORPLAN)
+	CHECK_ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb CHECK_SETTINGS=lpf_slice/config.mk $(CHECK_FLOORPLAN)
 
 # Two inputs that must fail: a copy of the database with one tag bank turned by 90 degrees, and settings with M7
 slice-floorplan-check-bad:
@@ -125,7 +125,9 @@ TOP_THREADS ?= 4
 TOP_WORK     = ../build/flow/lpf_top
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/lpf_top/$(FLOW_VARIANT)
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/lpf_top/$(FLOW_VARIANT)
-SLICE_VIEWS ?= $(abspath $(TOP_WORK)/slice_views)
+# The top is built on the routed partition's views, which slice-views writes. top-views writes views of the placed
+# partition wherever SLICE_VIEWS points, for a top that starts before the partition is routed.
+SLICE_VIEWS ?= $(abspath $(SLICE_WORK)/views/$(FLOW_VARIANT))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -138,7 +140,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-views top-synth top-place top-report top-congestion top-pictures top-early top-early-synth top-clean
+.PHONY: top-views top-synth top-place top-gds top-report top-congestion top-pictures top-early top-early-synth top-clean
 
 top-views top-synth top-place top-report top-congestion: export OMP_NUM_THREADS = $(TOP_THREADS)
 
@@ -166,6 +168,12 @@ top-synth:
 top-place: top-synth
 	$(ORFS_TOP) 3_3_place_gp
 	$(MAKE) --no-print-directory top-report top-congestion
+
+# PLACEMENT TO GDS
+# Detailed placement, the H-tree and the tree builder's spine and ring trees, repair, routing, fill, final report and the
+# GDS merged with the routed partition's
+top-gds: top-place
+	$(ORFS_TOP) finish
 
 top-report:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/lpf_top/report.tcl RUN_LOG_NAME_STEM=3_9_top_report

@@ -3,17 +3,20 @@ design = "design.json"
 patience = 4
 
 [vars]
-slice_views = "build/flow/lpf_top/slice_views"
+variant = "base"
+slice_views = "build/flow/lpf_slice/views/base"
+slice_gds = "build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.gds"
 
 [files]
-synth = "build/flow/lpf_top/results/asap7/lpf_top/base/1_2_yosys.v"
-odb = "build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb"
-gds = "build/flow/lpf_top/results/asap7/lpf_top/base/6_final.gds"
+synth = "build/flow/lpf_top/results/asap7/lpf_top/$variant/1_2_yosys.v"
+odb = "build/flow/lpf_top/results/asap7/lpf_top/$variant/6_final.odb"
+gds = "build/flow/lpf_top/results/asap7/lpf_top/$variant/6_final.gds"
 
 # MACROS
 [[macro]]
 name = "lpf_slice"
 lef = "$slice_views/lpf_slice.lef"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/lpf_slice_slow.lib", typical = "$slice_views/lpf_slice_typ.lib", fast = "$slice_views/lpf_slice_fast.lib" }
 
 [[macro]]

@@ -57,6 +57,27 @@ export POST_GLOBAL_PLACE_TCL = $(LPF_DESIGN)/scan.tcl
 export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
 export SCAN_SYNC_FIRST_STAGE = *_sync.stage1*
 
+# WIRE PARASITICS
+export LAYER_PARASITICS_FILE = $(LPF_SCRIPTS)/wire_rc.tcl
+
+# CLOCK TREE
+# Our own H-tree carries clk to the partitions and to the spine's branch, and the tree builder adds only the spine's
+# tree and the ring clock's. Timing is repaired in our own hook once the SDC has been read again on the built tree.
+export HTREE_BUFFER           = BUFx12_ASAP7_75t_L
+export HTREE_SPINE_STAGES     = 4
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(LPF_DESIGN)/clock_tree.tcl
+export POST_CTS_TCL           = $(LPF_SCRIPTS)/tree_repair.tcl
+export TREE_REPORT_TCL        = $(LPF_DESIGN)/tree_report.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LPF_SDC                = $(SDC_FILE)
+
+# TIMING REPAIR
+export ROUTE_SETUP_MARGIN   = 30
+export PRE_GLOBAL_ROUTE_TCL = $(LPF_SCRIPTS)/route_margin.tcl
+export HOLD_SLACK_MARGIN    = 15
+export SLEW_MARGIN          = 20
+
 # ROUTING
 # M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
@@ -64,3 +85,9 @@ export MAX_ROUTING_LAYER = M7
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LPF_DESIGN)/layer_rc.tcl
+
+# FINISHING
+# The partitions' layout comes from the routed partition's GDS, whose fake SRAMs are empty cells
+export SLICE_GDS       ?= $(LPF_ROOT)/build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.gds
+export ADDITIONAL_GDS   = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY  = fake.*
