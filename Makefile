@@ -51,6 +51,70 @@ early:
 	$(MAKE) -C flow slice-early THREADS=$(THREADS)
 	$(MAKE) -C flow top-early-synth TOP_THREADS=$(THREADS)
 
+# FLAT TIMING ACROSS BOTH LEVELS
+# The routed top with the routed partition in all eight places, at SS and FF in both modes, with the port register
+# skew per row. Each corner and mode is an sta session of one thread, FLAT_THREADS of them at a time.
+.PHONY: flat-timing flat-timing-bad flat-timing-estimate flat-sessions
+
+FLOW_HOME          ?= /opt/orfs/flow
+FLAT_THREADS       ?= 3
+FLAT_WORK          ?= build/flat
+FLAT_TOP           ?= build/flow/lpf_top/results/asap7/lpf_top/base
+FLAT_SLICE         ?= build/flow/lpf_slice/results/asap7/lpf_slice/base
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP)/6_final.v
+FLAT_TOP_SPEF      ?= $(FLAT_TOP)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/6_final.v
+FLAT_SLICE_SPEF    ?= $(FLAT_SLICE)/6_final.spef
+FLAT_LOGS           = $(foreach session,slow-func slow-shift fast-func fast-shift,$(FLAT_WORK)/$(session).log)
+
+# The partition's corner lists name the kit's libraries, which the top uses too, and the SRAMs' views
+flat_libs = $$($(MAKE) --no-print-directory -C flow -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=lpf_slice/config.mk \
+	print-$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+# Corner, mode, top SPEF, partition SPEF and log
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(1))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \
+	FLAT_REPORTS=$(dir $(5))reports FLAT_ESTIMATED=$(FLAT_ESTIMATED) \
+	sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(5) 2>&1
+
+flat-timing:
+	$(MAKE) --no-print-directory -k -j$(FLAT_THREADS) --output-sync=target flat-sessions
+
+flat-sessions: $(FLAT_LOGS)
+
+.PHONY: $(FLAT_LOGS)
+$(FLAT_LOGS): $(FLAT_WORK)/%.log:
+	@mkdir -p $(@D)
+	@$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$@); \
+		status=$$?; grep -E "(pass|MISS)$$|^flat_timing|FLAT TIMING" $@; exit $$status
+
+# Two inputs that must fail. A partition SPEF that holds one unloaded tie net and nothing else leaves every copy's wires
+# unannotated. A copy of the top's SPEF whose clock nets to row 2 have 30 times their resistance clocks that row's
+# partitions late.
+FLAT_CASES = $(FLAT_WORK)/cases
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_CASES)
+	python3 tests/cases/flat_late_row.py $(FLAT_TOP_SPEF) $(FLAT_CASES)/late_row_2.spef 30 u_slice_4 u_slice_5
+	$(call flat_session,slow,func,$(FLAT_TOP_SPEF),tests/cases/lpf_slice_no_nets.spef,$(FLAT_CASES)/no_nets.log) & \
+		no_nets=$$!; \
+		$(call flat_session,slow,func,$(FLAT_CASES)/late_row_2.spef,$(FLAT_SLICE_SPEF),$(FLAT_CASES)/late_row_2.log); \
+		late_row=$$?; wait $$no_nets; test $$? -eq 1 -a $$late_row -eq 1
+	grep -E "unannotated drivers with a load +[1-9][0-9]* .*MISS$$" $(FLAT_CASES)/no_nets.log
+	grep -E "port register skew row 2 .*MISS$$" $(FLAT_CASES)/late_row_2.log
+	grep -E "port register skew row 0 .*pass$$" $(FLAT_CASES)/late_row_2.log
+
+# For development before the top is extracted: its wires estimated from a database, and every session ends in a miss
+FLAT_ESTIMATE_ODB ?= build/flow/lpf_top/results/asap7/lpf_top/base/4_cts.odb
+
+flat-timing-estimate:
+	@mkdir -p $(FLAT_WORK)/estimate
+	FLAT_LIBS="$(call flat_libs,slow)" FLAT_TOP_ODB=$(FLAT_ESTIMATE_ODB) FLAT_OUT=$(FLAT_WORK)/estimate \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads 1 -exit scripts/flat_top_estimate.tcl
+	$(MAKE) --no-print-directory -k -j$(FLAT_THREADS) --output-sync=target flat-sessions FLAT_WORK=$(FLAT_WORK)/estimate \
+		FLAT_ESTIMATED=1 FLAT_TOP_NETLIST=$(FLAT_WORK)/estimate/lpf_top.v \
+		FLAT_TOP_SPEF=$(FLAT_WORK)/estimate/lpf_top_estimated.spef
+
 ci: bench place floorplan-check early
 
 clean:
