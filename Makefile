@@ -1,7 +1,7 @@
 THREADS ?= 8
 SIGNOFF  = signoff run -j $(THREADS)
 
-.PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check ci clean
+.PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map ci clean
 
 # FUNCTION
 bench:
@@ -114,6 +114,12 @@ flat-timing-estimate:
 	$(MAKE) --no-print-directory -k -j$(FLAT_THREADS) --output-sync=target flat-sessions FLAT_WORK=$(FLAT_WORK)/estimate \
 		FLAT_ESTIMATED=1 FLAT_TOP_NETLIST=$(FLAT_WORK)/estimate/lpf_top.v \
 		FLAT_TOP_SPEF=$(FLAT_WORK)/estimate/lpf_top_estimated.spef
+
+# BUMP MAP
+# Both rails' bumps as pads of source points on the top's M9 straps, for the top's sign-off
+BUMP_ODB ?= build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb
+bump-map:
+	BUMP_ODB=$(BUMP_ODB) BUMP_FILE=signoff/lpf_top.bumps.toml openroad -no_init -no_splash -threads 1 -exit scripts/bump_map.tcl
 
 ci: bench place floorplan-check early
 
