@@ -1,7 +1,9 @@
 THREADS ?= 8
 SIGNOFF  = signoff run -j $(THREADS)
 
-.PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map ci clean
+.PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map signoff slice-build slice-signoff \
+	slice-checks slice-floorplan-final slice-vt-final slice-scan-final top-build top-signoff top-checks top-vt-final \
+	top-scan-final top-flat-final handoff ci clean
 
 # FUNCTION
 bench:
@@ -44,7 +46,7 @@ floorplan-check:
 
 # TOP TO GLOBAL PLACEMENT
 top-place:
-	$(MAKE) -C flow top-views top-place TOP_THREADS=$(THREADS)
+	$(MAKE) -C flow top-views top-place TOP_THREADS=$(THREADS) SLICE_VIEWS=$(abspath build/flow/lpf_top/slice_views)
 
 # CONSTRAINTS AND TAPS
 early:
@@ -120,6 +122,53 @@ flat-timing-estimate:
 BUMP_ODB ?= build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb
 bump-map:
 	BUMP_ODB=$(BUMP_ODB) BUMP_FILE=signoff/lpf_top.bumps.toml openroad -no_init -no_splash -threads 1 -exit scripts/bump_map.tcl
+
+# FULL SIGN-OFF
+# Both levels from RTL to GDS, the sign-off command on each and our own checks on the routed databases. The partition
+# is signed off before the top, since the top's check of levels reads its run. Run it as make -k signoff, so that a
+# failing check leaves the others to run; each check is a target of its own for that reason.
+SLICE_FINAL = build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.odb
+
+signoff: slice-signoff slice-checks top-signoff top-checks handoff
+
+slice-build:
+	$(MAKE) -C flow slice-gds slice-views THREADS=$(THREADS)
+
+slice-signoff: slice-build
+	$(SIGNOFF) signoff/lpf_slice.toml
+
+slice-checks: slice-floorplan-final slice-vt-final slice-scan-final
+
+slice-floorplan-final: slice-build
+	$(MAKE) -C flow slice-floorplan-check SLICE_STAGE=6_final
+
+slice-vt-final: slice-build
+	$(MAKE) -C flow slice-vt-check SLICE_STAGE=6_final
+
+slice-scan-final: slice-build
+	scripts/check_scan_shift.sh lpf_slice $(SLICE_FINAL)
+
+top-build: slice-build
+	$(MAKE) -C flow top-gds TOP_THREADS=$(THREADS)
+
+top-signoff: top-build slice-signoff
+	$(SIGNOFF) signoff/lpf_top.toml
+
+top-checks: top-vt-final top-scan-final top-flat-final
+
+top-vt-final: top-build
+	$(MAKE) -C flow top-vt-check TOP_STAGE=6_final
+
+top-scan-final: top-build
+	$(MAKE) top-scan-shift
+
+top-flat-final: top-build
+	$(MAKE) flat-timing
+
+# HAND-OFF VIEWS
+# GDS, partition LEF and Liberty, netlists of both levels and the flat one, SPEF and SDC, in build/handoff
+handoff: top-build
+	scripts/handoff.sh build/handoff
 
 ci: bench place floorplan-check early
 

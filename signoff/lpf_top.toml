@@ -1,4 +1,4 @@
-include = "signoff/lpf_top.limits.toml"
+include = ["signoff/lpf_top.limits.toml", "signoff/lpf_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
