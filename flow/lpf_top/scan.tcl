@@ -88,7 +88,15 @@ foreach { port flops } $chains {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
 
-  set scan_input [[$block findBTerm "scan_in\[$port\]"] getNet]
+  # The RTL leaves the port unread, so the port buffers skipped it; a buffer beside the port drives the first flop
+  set input_bterm [$block findBTerm "scan_in\[$port\]"]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+  set pin_box [[lindex [$input_bterm getBPins] 0] getBBox]
+  $input_buffer setLocation [$pin_box xMin] [expr { [$pin_box yMin] + $stripe_height }]
+  $input_buffer setPlacementStatus PLACED
+  [$input_buffer findITerm A] connect [$input_bterm getNet]
+  set scan_input [odb::dbNet_create $block "scan_in_net_$port"]
+  [$input_buffer findITerm Y] connect $scan_input
   [[lindex $order 0] findITerm SI] connect $scan_input
   for { set k 1 } { $k < [llength $order] } { incr k } {
     [[lindex $order $k] findITerm SI] connect [output_net $block [lindex $order [expr { $k - 1 }]]]
