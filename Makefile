@@ -166,8 +166,9 @@ top-flat-final: top-build
 	$(MAKE) flat-timing
 
 # HAND-OFF VIEWS
-# GDS, partition LEF and Liberty, netlists of both levels and the flat one, SPEF and SDC, in build/handoff
-handoff: top-build
+# GDS, partition LEF and Liberty, netlists of both levels and the flat one, SPEF and SDC, in build/handoff, gathered
+# from the built levels without building them
+handoff:
 	scripts/handoff.sh build/handoff
 
 ci: bench place floorplan-check early
