@@ -3,7 +3,8 @@ Longboat-PF design review
 
 The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it. A
 second reading of the plan against the requirements added R13 to R17. Each finding below has the fix taken into the
-specification and the test or run that covers it. The status gives the outcome of the bench at commit 683061a and of the placement runs in the runs table.
+specification and the test or run that covers it. The status gives the outcome of the bench at commit 683061a and of the
+runs in the runs table.
 
 Severity is serious where the failing case loses function, throughput or a sign-off target, and minor otherwise.
 
@@ -44,7 +45,7 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - serious
      - Valid bits in both arrays, a 256-cycle clearing sweep after every core reset, accesses ignored until edge 262.
      - bench ``core_reset``; four-state reset simulation
-     - bench passes; four-state simulation open
+     - pass (no control output unknown after reset, ``make reset-x``)
    * - R5
      - Completions of requests from before a core reset were charged to new grants, so a PID ran at twice its quota.
      - serious
@@ -74,26 +75,26 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - About 550 wires crossed the spine below row 2 against about 310 usable M7 tracks in a 30 um spine.
      - serious
      - Ring node and core configuration at the bottom of the spine, partition chains joined per column, spine 40 um.
-     - top global route at placement
-     - pass at placement (no overflow)
+     - top global route at placement, top routing
+     - pass (no overflow, no routing violation in the routed top)
    * - R10
      - A single clock trunk clocked row 0 about 160 ps after row 3 at SS, beyond the 100 ps port-register skew.
      - serious
      - Vertical H-tree from the spine's mid-height with equal branches and a matched spine branch.
      - flat timing skew report per row
-     - open (no clock tree yet)
+     - pass (19.2 to 34.2 ps at SS, 18.9 to 32.4 ps at FF, runs/top_route.rst)
    * - R11
      - With each bump as one source point the top's drop came to about 2.5%, above its 2% share.
      - serious
      - Bumps modelled as pads of source points on the M9 straps, rows over the tag-bank bands.
      - sign-off ir at both levels with the bump map
-     - open (no bump map yet)
+     - open: partition 0.67%, top 3.60% with the bump map (runs/ir_bumps.rst)
    * - R12
      - A row pitch of 83 um missed the cell rows, the 5.4 um strap pitch and the 0.192 um pin period.
      - minor
      - Partition height in whole rows, row pitch a multiple of 43.2 um.
      - floorplan target check in CI
-     - partition checked; top row pitch not yet in the check
+     - pass at both levels
    * - R13
      - A load whose stream jumps to another array was never prefetched again: its miss matched no buffer, allocation
        was refused because a buffer already followed the load, and that buffer sat at its depth limit.
@@ -108,7 +109,7 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - serious
      - Two plain flops after the synchronizer drive every synchronous reset, in both domains.
      - bench ``core_reset``, ``ring_reset``; timing of the reset paths
-     - pass in simulation; reset path timing open
+     - pass (reset paths timed in sign-off at both levels)
    * - R15
      - Two lookups of one set in consecutive cycles both chose the same victim way, so one line lost its tag and could
        be requested twice.

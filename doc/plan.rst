@@ -103,14 +103,32 @@ Clocking
 --------
 
 ``clk`` enters at the bottom centre and rises in the spine to a root at mid-height. A two-level vertical H-tree with
-equal branches reaches a tap at each row, and matched left and right branches reach the two partitions' ``clk`` pins.
-A fifth branch of the same length feeds the spine's registers at the bottom through a tree as deep as the partition's
-own. This keeps the registers on both sides of every partition port within 100 ps through the hierarchy at SS and FF,
-where a single trunk would clock row 0 about 160 ps after row 3. SRAM clock pins hang on the register tree.
+equal branches reaches a tap at each row, and each tap drives the two partitions' ``clk`` pins of its row over equal
+wires. A fifth branch feeds the spine's registers, which are spread over the spine's height, through a chain of delay
+buffers and a tree that the tree builder makes below it, so that the spine's registers are clocked about as late as
+the partitions' registers behind their own tree. This keeps the registers on both sides of every partition port within
+100 ps through the hierarchy at SS and FF, where a single trunk would clock row 0 about 160 ps after row 3. SRAM clock
+pins hang on the register tree.
+
+The H-tree is built by our own hook before the tree builder runs, as ``BUFx12`` buffers at fixed places on the spine's
+centre line.
+
+============================ ============================================ ==============================
+Stage                        Place                                        Drives
+============================ ============================================ ==============================
+Trunk                        half the root's height                       the root
+Root                         midway between rows 1 and 2                  two branches and the spine chain
+Branch                       midway between the rows of its half          two row taps
+Row tap                      level with its row's partition ``clk`` pins  the row's two ``clk`` pins
+Spine chain                  below the root, four stages                  the spine's tree
+============================ ============================================ ==============================
+
+The partition's own tree puts its registers 168 to 244 ps behind its ``clk`` pin at SS (the view's minimum and maximum
+clock tree path). With four spine chain stages, the clock arrivals printed after the tree is built put the spine's
+registers at 486 to 519 ps at SS, inside the partitions' 451 to 527 ps (runs/top_route.rst).
 
 Clock gates are the kit's integrated gating cell behind a wrapper, with its test enable on ``scan_en``. ``ring_clk``
-has a small tree at the bottom of the spine, where the ring node sits, and only the 18 ring wires run up to the top
-edge.
+has a tree of its own from the tree builder over the ring node's 593 registers.
 
 Reset
 -----

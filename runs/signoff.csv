@@ -13,3 +13,18 @@ lpf_slice,setup_slack_ns,0.041713
 lpf_slice,synth_cells,23732
 lpf_slice,timed_endpoints,10420
 lpf_slice,wire_length_um,172081
+lpf_top,bench_obs_to_req_cycles,9
+lpf_top,bench_requests_per_kcycle,1999
+lpf_top,cell_area_um2,4304.56
+lpf_top,core_area_um2,98966.7
+lpf_top,die_area_um2,99134.7
+lpf_top,excepted_endpoints,1342
+lpf_top,exceptions,20
+lpf_top,hold_slack_ns,0.00053
+lpf_top,max_delays_ns,6.176
+lpf_top,period_ns,1.176
+lpf_top,power_mw,212.075
+lpf_top,setup_slack_ns,0.035587
+lpf_top,synth_cells,31636
+lpf_top,timed_endpoints,18538
+lpf_top,wire_length_um,230882

@@ -97,3 +97,23 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 3,177
      - slice_route.rst
+   * - Top routed, first run (commit 221f764)
+     - lpf_top
+     - GDS, SIGNOFF FAIL (shift hold, port buffers)
+     - 0 (+25.4)
+     - 0
+     - -71.8 (shift, SS)
+     - 0
+     - 0
+     - 4,307
+     - top_route.rst
+   * - Top routed, second run (commit 70d4ec2)
+     - lpf_top
+     - GDS, SIGNOFF OPEN (IR drop)
+     - 0 (+35.6)
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 4,305
+     - top_route.rst
