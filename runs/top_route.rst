@@ -83,8 +83,14 @@ Routing violations, DRC, LVS                    0                0
 The scan shift through the routed top (``make top-scan-shift``) passes on all 11 chains: 8 column chains of 2,428 flops,
 spine chains of 1,747, 1,748 and 591, 23,510 scan flops in all, in 217 s. The SLVT share of the top's own cells is 13.9%
 (4,555 of 32,678, ``make -C flow top-vt-check TOP_STAGE=6_final``). Hold at FF on the completion port has only 0.5 ps
-left at the top and 1.6 ps flat. Both come from the port's budget of no hold margin, and a hold margin on the top's
-inputs in the next build would give it room.
+left at the top and 1.6 ps flat. The flow repaired hold with a 15 ps margin against its own estimate, whose final
+report read -2.2 ps with both corners loaded in one session. A larger hold margin on the top's inputs in the next
+build would give the port room.
+
+On the routed top, ``make -C flow top-vt-check-bad TOP_STAGE=6_final`` fails on a copy swapped wholly to SLVT (100.0%),
+``make top-scan-shift-bad`` fails on exactly the two chains that its copy cuts (chains 1 and 8), and ``make
+flat-timing-bad`` fails on a partition SPEF without nets (191,888 unannotated drivers) and on a top SPEF that clocks
+row 2 late (skew 187.3 ps on row 2).
 
 Open and not checked
 --------------------
