@@ -9,10 +9,6 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeregfile_128x64 = 1.8
-
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
@@ -24,3 +20,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9700

@@ -70,3 +70,7 @@ min = 1900
 [[goal]]
 figure = "bench_obs_to_req_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 101600
