@@ -257,3 +257,35 @@ top-floorplan-check-bad:
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/lpf_top/$(FLOW_VARIANT) $(TOP_REPORTS) \
 		$(TOP_WORK)/objects/asap7/lpf_top/$(FLOW_VARIANT)
+
+# LAYOUT PICTURES
+# Pictures of the routed levels for the run records, rendered offscreen by the GUI. Each is cut to its 16 most common
+# colours plus those of the labels and the key, which cover too few pixels to win a place of their own.
+PICTURE_OUT         ?= ../build/pictures
+SLICE_PICTURE_ODB   ?= $(SLICE_RESULTS)/6_final.odb
+TOP_PICTURE_ODB     ?= $(TOP_RESULTS)/6_final.odb
+SLICE_PICTURE_WIDTH ?= 1000
+TOP_PICTURE_WIDTH   ?= 800
+LAYOUT_PICTURE       = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -gui -exit scripts/layout_picture.tcl
+PICTURE_COLOURS      = \( +clone +dither -colors 16 -unique-colors xc:white xc:yellow xc:red xc:cyan 'xc:rgb(112,112,255)' \
+	+append -write mpr:palette +delete \) +dither -remap mpr:palette -strip
+
+.PHONY: slice-picture top-picture
+
+slice-picture top-picture: export OMP_NUM_THREADS = 2
+
+slice-picture:
+	mkdir -p $(PICTURE_OUT)
+	rm -f $(PICTURE_OUT)/lpf_slice.png $(PICTURE_OUT)/lpf_slice_render.png
+	PICTURE_ODB=$(SLICE_PICTURE_ODB) PICTURE_PNG=$(PICTURE_OUT)/lpf_slice_render.png PICTURE_WIDTH=$(SLICE_PICTURE_WIDTH) \
+		PICTURE_STRAPS="M5 M6" $(LAYOUT_PICTURE) > $(PICTURE_OUT)/lpf_slice.log 2>&1
+	convert $(PICTURE_OUT)/lpf_slice_render.png $(PICTURE_COLOURS) PNG8:$(PICTURE_OUT)/lpf_slice.png
+	@ls -l $(PICTURE_OUT)/lpf_slice.png
+
+top-picture:
+	mkdir -p $(PICTURE_OUT)
+	rm -f $(PICTURE_OUT)/lpf_top.png $(PICTURE_OUT)/lpf_top_render.png
+	PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_PNG=$(PICTURE_OUT)/lpf_top_render.png PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) \
+		PICTURE_STRAPS="M8 M9" $(LAYOUT_PICTURE) > $(PICTURE_OUT)/lpf_top.log 2>&1
+	convert $(PICTURE_OUT)/lpf_top_render.png $(PICTURE_COLOURS) PNG8:$(PICTURE_OUT)/lpf_top.png
+	@ls -l $(PICTURE_OUT)/lpf_top.png
