@@ -171,6 +171,34 @@ top-flat-final: top-build
 handoff:
 	scripts/handoff.sh build/handoff
 
+.PHONY: pin-order pin-order-bad
+
+HANDOFF_CASES  = build/handoff_cases
+HANDOFF_LEF   ?= build/flow/lpf_slice/views/base/lpf_slice.lef
+
+# The partition's pin order from its LEF, checked against the eight placements in the routed top
+pin-order:
+	openroad -python -no_init -no_splash -threads 1 scripts/pin_order.py $(HANDOFF_LEF) --top $(TOP_ODB) \
+		--run $(notdir $(patsubst %/,%,$(dir $(HANDOFF_LEF)))) --rst doc/pin_order.rst
+
+# Two copies of the routed top that must fail: u_slice_3 in R0 instead of MY, and u_slice_4 moved up by 0.576 um
+pin-order-bad:
+	@mkdir -p $(HANDOFF_CASES)
+	CASE_ODB=$(TOP_ODB) CASE_OUT=$(HANDOFF_CASES)/slice_3_r0.odb CASE_INSTANCE=u_slice_3 CASE_ORIENT=R0 CASE_SHIFT_UM=0 \
+		openroad -no_init -no_splash -threads 1 -exit tests/cases/pin_order_misplaced.tcl
+	CASE_ODB=$(TOP_ODB) CASE_OUT=$(HANDOFF_CASES)/slice_4_moved.odb CASE_INSTANCE=u_slice_4 CASE_ORIENT=R0 \
+		CASE_SHIFT_UM=0.576 openroad -no_init -no_splash -threads 1 -exit tests/cases/pin_order_misplaced.tcl
+	for case in slice_3_r0 slice_4_moved; do \
+		openroad -python -no_init -no_splash -threads 1 scripts/pin_order.py $(HANDOFF_LEF) \
+			--top $(HANDOFF_CASES)/$$case.odb > $(HANDOFF_CASES)/$$case.log 2>&1; test $$? -eq 1 || exit 1; \
+	done
+	grep -E "u_slice_3 orientation in the east column +R0, MY planned +MISS$$" $(HANDOFF_CASES)/slice_3_r0.log
+	grep -E "u_slice_3 pins reached by the top's wires +[0-9]+ of 185 .*MISS$$" $(HANDOFF_CASES)/slice_3_r0.log
+	grep -E "u_slice_3 spine-side pins face the spine +MISS$$" $(HANDOFF_CASES)/slice_3_r0.log
+	grep -E "u_slice_4 pins reached by the top's wires +0 of 185 .*MISS$$" $(HANDOFF_CASES)/slice_4_moved.log
+	grep -E "u_slice_4 and u_slice_5 pins level +0 of 185 .*MISS$$" $(HANDOFF_CASES)/slice_4_moved.log
+	test $$(grep -cE "pins reached by the top's wires +185 of 185 +pass$$" $(HANDOFF_CASES)/slice_4_moved.log) -eq 7
+
 ci: bench place floorplan-check early
 
 clean:
