@@ -2,7 +2,7 @@ THREADS ?= 8
 SIGNOFF  = signoff run -j $(THREADS)
 
 .PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map signoff slice-build slice-signoff \
-	slice-checks slice-floorplan-final slice-vt-final slice-scan-final top-build top-signoff top-checks top-vt-final \
+	slice-checks slice-floorplan-final slice-vt-final slice-scan-final top-build top-bumps-final top-signoff top-checks top-vt-final \
 	top-scan-final top-flat-final handoff ci clean
 
 # FUNCTION
@@ -117,6 +117,34 @@ flat-timing-estimate:
 		FLAT_ESTIMATED=1 FLAT_TOP_NETLIST=$(FLAT_WORK)/estimate/lpf_top.v \
 		FLAT_TOP_SPEF=$(FLAT_WORK)/estimate/lpf_top_estimated.spef
 
+# LATENCY ON GATES
+# The bench's latency test on the routed top with the routed partition in all eight places, cells without delay, each
+# slice held to the bound. Its failing cases are a bound of 8 cycles, and a copy of the top in which slice 0, in the row
+# farthest from the req_ ports, sees its accesses through three added register stages.
+.PHONY: latency-gates latency-gates-bad
+
+LATENCY_TOP_NETLIST   ?= $(TOP_ODB:.odb=.v)
+LATENCY_SLICE_NETLIST ?= $(SLICE_FINAL_ODB:.odb=.v)
+LATENCY_BOUND         ?= 11
+LATENCY_WORK          ?= build/latency
+LATENCY_THREADS       ?= 3
+
+latency-gates:
+	LATENCY_OUT=$(LATENCY_WORK)/gates LATENCY_THREADS=$(LATENCY_THREADS) \
+		scripts/latency_gates.sh $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST) $(LATENCY_BOUND)
+
+latency-gates-bad:
+	@mkdir -p $(LATENCY_WORK)/delayed
+	! LATENCY_OUT=$(LATENCY_WORK)/gates LATENCY_THREADS=$(LATENCY_THREADS) \
+		scripts/latency_gates.sh $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST) 8
+	test $$(grep -cE "^[0-7] +[0-3] +9 +9 +8 +MISS$$" $(LATENCY_WORK)/gates/result_bound_8.txt) -eq 8
+	python3 scripts/latency_delayed_slice.py $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST) \
+		$(LATENCY_WORK)/delayed/lpf_top.v u_slice_0 3
+	! LATENCY_OUT=$(LATENCY_WORK)/delayed LATENCY_THREADS=$(LATENCY_THREADS) \
+		scripts/latency_gates.sh $(LATENCY_WORK)/delayed/lpf_top.v $(LATENCY_SLICE_NETLIST) $(LATENCY_BOUND)
+	grep -E "^0 +0 +12 +12 +11 +MISS$$" $(LATENCY_WORK)/delayed/result_bound_$(LATENCY_BOUND).txt
+	test $$(grep -cE "^[1-7] +[0-3] +9 +9 +11 +pass$$" $(LATENCY_WORK)/delayed/result_bound_$(LATENCY_BOUND).txt) -eq 7
+
 # BUMP MAP
 # Both rails' bumps as pads of source points on the top's M9 straps, for the top's sign-off
 BUMP_ODB ?= build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb
@@ -127,37 +155,52 @@ bump-map:
 # Both levels from RTL to GDS, the sign-off command on each and our own checks on the routed databases. The partition
 # is signed off before the top, since the top's check of levels reads its run. Run it as make -k signoff, so that a
 # failing check leaves the others to run; each check is a target of its own for that reason.
-SLICE_FINAL = build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.odb
+# With make -j2 the partition's sign-off and checks run beside the top's build, and the top's checks beside its
+# sign-off, each at its own thread count. The flow itself runs one step at a time.
+SLICE_FINAL           = build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.odb
+BUILD_THREADS        ?= 10
+SLICE_SIGNOFF_THREADS ?= 4
+TOP_SIGNOFF_THREADS   ?= 10
 
 signoff: slice-signoff slice-checks top-signoff top-checks handoff
 
 slice-build:
-	$(MAKE) -C flow slice-gds slice-views THREADS=$(THREADS)
+	$(MAKE) -j1 -C flow slice-gds THREADS=$(BUILD_THREADS)
+	$(MAKE) -j1 -C flow slice-views THREADS=$(BUILD_THREADS)
 
 slice-signoff: slice-build
-	$(SIGNOFF) signoff/lpf_slice.toml
+	signoff run -j $(SLICE_SIGNOFF_THREADS) signoff/lpf_slice.toml
 
 slice-checks: slice-floorplan-final slice-vt-final slice-scan-final
 
 slice-floorplan-final: slice-build
-	$(MAKE) -C flow slice-floorplan-check SLICE_STAGE=6_final
+	$(MAKE) -j1 -C flow slice-floorplan-check SLICE_STAGE=6_final
 
 slice-vt-final: slice-build
-	$(MAKE) -C flow slice-vt-check SLICE_STAGE=6_final
+	$(MAKE) -j1 -C flow slice-vt-check SLICE_STAGE=6_final
 
 slice-scan-final: slice-build
 	scripts/check_scan_shift.sh lpf_slice $(SLICE_FINAL)
 
 top-build: slice-build
-	$(MAKE) -C flow top-gds TOP_THREADS=$(THREADS)
+	$(MAKE) -j1 -C flow top-gds TOP_THREADS=$(BUILD_THREADS)
 
-top-signoff: top-build slice-signoff
-	$(SIGNOFF) signoff/lpf_top.toml
+# The committed bump map must be the one that the built top's M9 straps give
+TOP_FINAL = build/flow/lpf_top/results/asap7/lpf_top/base/6_final.odb
+
+top-bumps-final: top-build
+	@mkdir -p build/bumps
+	BUMP_ODB=$(TOP_FINAL) BUMP_FILE=build/bumps/lpf_top.bumps.toml openroad -no_init -no_splash -threads 1 -exit \
+		scripts/bump_map.tcl
+	diff signoff/lpf_top.bumps.toml build/bumps/lpf_top.bumps.toml
+
+top-signoff: top-build slice-signoff top-bumps-final
+	signoff run -j $(TOP_SIGNOFF_THREADS) signoff/lpf_top.toml
 
 top-checks: top-vt-final top-scan-final top-flat-final
 
 top-vt-final: top-build
-	$(MAKE) -C flow top-vt-check TOP_STAGE=6_final
+	$(MAKE) -j1 -C flow top-vt-check TOP_STAGE=6_final
 
 top-scan-final: top-build
 	$(MAKE) top-scan-shift
@@ -166,15 +209,35 @@ top-flat-final: top-build
 	$(MAKE) flat-timing
 
 # HAND-OFF VIEWS
-# GDS, partition LEF and Liberty, netlists of both levels and the flat one, SPEF and SDC, in build/handoff, gathered
-# from the built levels without building them
+# GDS, partition abstract with its budgets and pin order, netlists of both levels and the flat one, SPEF, SDC and flat
+# timing in build/handoff, gathered from the built levels, their sign-off and flat timing without building them
+.PHONY: handoff-bad pin-order pin-order-bad port-budgets port-budgets-doc
+
+HANDOFF_OUT    ?= build/handoff
+HANDOFF_CASES   = build/handoff_cases
+HANDOFF_LEF    ?= build/flow/lpf_slice/views/base/lpf_slice.lef
+HANDOFF_THREADS = 3
+
 handoff:
-	scripts/handoff.sh build/handoff
+	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh $(HANDOFF_OUT)
 
-.PHONY: pin-order pin-order-bad
-
-HANDOFF_CASES  = build/handoff_cases
-HANDOFF_LEF   ?= build/flow/lpf_slice/views/base/lpf_slice.lef
+# Two SDC files that must fail the read-back: the top's functional SDC without ring_clk, and without its derates
+handoff-bad:
+	@mkdir -p $(HANDOFF_CASES)
+	test -s $(HANDOFF_OUT)/sdc/lpf_top_func_ss.sdc -a -s $(HANDOFF_OUT)/checks/lpf_top_func_ss.figures
+	sed '/^create_clock -name ring_clk /d' $(HANDOFF_OUT)/sdc/lpf_top_func_ss.sdc > $(HANDOFF_CASES)/no_ring_clk.sdc
+	sed '/^set_timing_derate /d' $(HANDOFF_OUT)/sdc/lpf_top_func_ss.sdc > $(HANDOFF_CASES)/no_derate.sdc
+	pids=""; for case in no_ring_clk no_derate; do \
+		HANDOFF_LEVEL=lpf_top HANDOFF_LIBS="$(call flat_libs,slow) $(HANDOFF_OUT)/abstract/lpf_slice_slow.lib" \
+		HANDOFF_NETLIST=$(HANDOFF_OUT)/netlist/lpf_top.v HANDOFF_SPEF=$(HANDOFF_OUT)/spef/lpf_top_SS.spef \
+		HANDOFF_SDC=$(HANDOFF_CASES)/$$case.sdc HANDOFF_FIGURES=$(HANDOFF_OUT)/checks/lpf_top_func_ss.figures \
+		sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_CASES)/$$case.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	passed=0; for pid in $$pids; do wait $$pid && passed=1; done; test $$passed -eq 0
+	grep -E "no_ring_clk.sdc: read_sdc failed: .*ring_clk.* MISS$$" $(HANDOFF_CASES)/no_ring_clk.log
+	grep -E "no_derate.sdc: setup worst .* MISS$$" $(HANDOFF_CASES)/no_derate.log
+	grep -E "no_derate.sdc: hold worst .* MISS$$" $(HANDOFF_CASES)/no_derate.log
 
 # The partition's pin order from its LEF, checked against the eight placements in the routed top
 pin-order:
@@ -198,6 +261,31 @@ pin-order-bad:
 	grep -E "u_slice_4 pins reached by the top's wires +0 of 185 .*MISS$$" $(HANDOFF_CASES)/slice_4_moved.log
 	grep -E "u_slice_4 and u_slice_5 pins level +0 of 185 .*MISS$$" $(HANDOFF_CASES)/slice_4_moved.log
 	test $$(grep -cE "pins reached by the top's wires +185 of 185 +pass$$" $(HANDOFF_CASES)/slice_4_moved.log) -eq 7
+
+# Worst setup and hold slack of each partition port group in each of the eight places, from the flat session at SS
+# and FF in both modes, then the generated table. Each session is about six minutes at one thread.
+BUDGET_WORK ?= build/budgets
+BUDGET_LOGS  = $(foreach session,slow_func slow_shift fast_func fast_shift,$(BUDGET_WORK)/$(session).log)
+
+port-budgets:
+	@mkdir -p $(BUDGET_WORK)
+	openroad -python -no_init -no_splash -threads 1 scripts/pin_order.py $(HANDOFF_LEF) --top $(TOP_ODB) \
+		--placements $(BUDGET_WORK)/placements.txt > $(BUDGET_WORK)/placements.log 2>&1
+	$(MAKE) --no-print-directory -k -j$(FLAT_THREADS) --output-sync=target $(BUDGET_LOGS)
+	$(MAKE) --no-print-directory port-budgets-doc
+
+port-budgets-doc:
+	python3 scripts/port_budgets.py $(BUDGET_WORK) doc/port_budgets.rst $(notdir $(FLAT_TOP))
+
+.PHONY: $(BUDGET_LOGS)
+$(BUDGET_LOGS): $(BUDGET_WORK)/%.log:
+	@FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
+		FLAT_LIBS="$(call flat_libs,$(word 1,$(subst _, ,$*)))" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+		FLAT_REPORTS=$(BUDGET_WORK)/reports BUDGET_TABLE=$(BUDGET_WORK)/$*.tsv \
+		BUDGET_PLACEMENTS=$(BUDGET_WORK)/placements.txt \
+		sta -no_init -no_splash -threads 1 -exit scripts/port_budgets.tcl > $@ 2>&1; \
+		status=$$?; grep -E "budget .*MISS$$|PORT BUDGETS|FLAT TIMING|^port_budgets" $@; exit $$status
 
 ci: bench place floorplan-check early
 

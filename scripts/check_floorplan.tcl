@@ -62,8 +62,16 @@ result "Core bottom on a row and an M4 pitch" "[um $dbu [$core yMin]] um" \
 result "Core in whole rows" "[expr {double([$core dy]) / $row_height}] rows" [expr {[$core dy] % $row_height == 0}]
 
 # UTILIZATION
-# The outline comes from the synthesized netlist; port buffers and early repair add a little, so 2 points are allowed.
-# Filler and decap cells of a routed database are left out.
+# The target holds for the routed partition to 1 point. A placed one lacks the tree and the later repair, so it is
+# held to 2 points. Filler and decap cells of a routed database are left out.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tolerance [expr {$routed ? 1 : 2}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -74,8 +82,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / (double([$core dx]) * [$core dy])}]
 set target [dict get $settings SLICE_UTILIZATION]
-result "Utilization [expr {round($target * 100)}]% +-2 points (cells, taps, macros)" [format "%.1f%%" [expr {$utilization * 100}]] \
-  [expr {abs($utilization - $target) <= 0.02}]
+result "Utilization [expr {round($target * 100)}]% +-$tolerance points ([expr {$routed ? "routed" : "placed"}])" \
+  [format "%.1f%% of the core (cells, taps, macros)" [expr {$utilization * 100}]] \
+  [expr {abs($utilization - $target) <= $tolerance / 100.0 + 1e-9}]
 
 # MACROS
 set macros {}

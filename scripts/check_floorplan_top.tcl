@@ -170,19 +170,25 @@ result "Plain channels: no cell rows or cells in the columns" "$rows_in rows, $c
   [expr {!$rows_in && !$cells_in}]
 
 # POWER
-# Every M6 strap of a partition must have an M8 strap of its own net at exactly its height, across its whole width
-set m8_straps {}
+# The top feeds a partition only where its M7 straps cross the partition's M6 pin straps. Every such strap must be
+# crossed by M7 straps of its own net at most two mesh periods apart, and at most two periods from either end.
+set m7 [$tech findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set mesh_period [expr {[dict get $settings MESH_PERIOD] * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0])}]
+set m7_straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-        dict lappend m8_straps "$net [$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        dict lappend m7_straps $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
       }
     }
   }
 }
 set straps 0
-set covered 0
+set fed 0
+set widest 0
+set widest_end 0
 dict for {k inst} $slices {
   # In MY the origin odb keeps is the partition's east edge, and x runs west from it
   lassign [$inst getOrigin] origin_x origin_y
@@ -197,27 +203,45 @@ dict for {k inst} $slices {
         if {[[$box getTechLayer] getName] ne "M6"} continue
         set x1 [expr {$origin_x + $mirror * [$box xMin]}]
         set x2 [expr {$origin_x + $mirror * [$box xMax]}]
-        set key "$net [expr {$origin_y + [$box yMin]}] [expr {$origin_y + [$box yMax]}]"
+        set key "[expr {$origin_y + [$box yMin]}] [expr {$origin_y + [$box yMax]}]"
         dict lappend spans $key [list [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
       }
     }
     dict for {key pieces} $spans {
       incr straps
+      lassign $key y1 y2
       set low [tcl::mathfunc::min {*}[lmap piece $pieces { lindex $piece 0 }]]
       set high [tcl::mathfunc::max {*}[lmap piece $pieces { lindex $piece 1 }]]
-      if {[dict exists $m8_straps $key]} {
-        foreach span [dict get $m8_straps $key] {
-          if {[lindex $span 0] <= $low && [lindex $span 1] >= $high} {
-            incr covered
-            break
+      set crossings {}
+      if {[dict exists $m7_straps $net]} {
+        foreach strap [dict get $m7_straps $net] {
+          lassign $strap x bottom top
+          if {$x >= $low && $x <= $high && $bottom <= $y1 && $top >= $y2} {
+            lappend crossings $x
           }
         }
+      }
+      if {![llength $crossings]} {
+        set widest_end inf
+        continue
+      }
+      set crossings [lsort -integer $crossings]
+      set gap 0
+      for {set index 1} {$index < [llength $crossings]} {incr index} {
+        set gap [expr {max($gap, ([lindex $crossings $index] - [lindex $crossings $index-1]) / 2.0)}]
+      }
+      set end [expr {max([lindex $crossings 0] - $low, $high - [lindex $crossings end])}]
+      set widest [expr {max($widest, double($gap) / $mesh_period)}]
+      set widest_end [expr {max($widest_end, double($end) / $mesh_period)}]
+      if {2 * $gap <= 2 * $mesh_period && $end <= 2 * $mesh_period} {
+        incr fed
       }
     }
   }
 }
-result "Partition M6 straps under M8 straps of their net" "$covered of $straps" \
-  [expr {$straps > 0 && $covered == $straps}]
+result "Partition M6 straps crossed by M7 of their net every 2 mesh periods" \
+  "$fed of $straps, spacing [format %.2f [expr {2 * $widest}]], ends [format %.2f $widest_end] periods" \
+  [expr {$straps > 0 && $fed == $straps}]
 
 # CLUSTER MESH
 set mesh_period [dict get $settings MESH_PERIOD]
@@ -226,7 +250,6 @@ result "Mesh setting: a third of the M7 tracks" "MESH_TRACKS $mesh_tracks of MES
   [expr {[string is integer -strict $mesh_tracks] && [string is integer -strict $mesh_period] && $mesh_tracks > 0 \
     && 3 * $mesh_tracks == $mesh_period}]
 
-set m7 [$tech findLayer M7]
 set stripes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

@@ -135,7 +135,8 @@ foreach figure [list $setup_wns $hold_wns] {
 }
 result "setup WNS" [format "%.1f ps" $setup_wns] [expr {$setup_wns >= 0}]
 result "setup TNS" [format "%.1f ps" $setup_tns] [expr {$setup_tns >= 0}]
-result "hold WNS" [format "%.1f ps" $hold_wns] [expr {$hold_wns >= 0}]
+# The plan's hold margin leaves at least 10 ps across both levels
+result "hold WNS at least 10 ps" [format "%.1f ps" $hold_wns] [expr {$hold_wns >= 10}]
 result "hold TNS" [format "%.1f ps" $hold_tns] [expr {$hold_tns >= 0}]
 
 # WORST PATHS

@@ -37,7 +37,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LPF_SCRIPTS)/wire_rc.tcl
 
 # FLOORPLAN
+# Utilization of the routed partition. Its standard cells came out 9.5% above the synthesized netlist's in the first
+# routed build, at a hold margin of 15 ps; the growth allows a little more for the larger margin.
 export SLICE_UTILIZATION = 0.53
+export SLICE_CELL_GROWTH = 1.10
 export SLICE_ASPECT      = 1.5
 export PRE_FLOORPLAN_TCL     = $(LPF_DESIGN)/outline.tcl
 export POST_FLOORPLAN_TCL    = $(LPF_SCRIPTS)/scan_replace.tcl
@@ -71,9 +74,8 @@ export LPF_SDC                = $(SDC_FILE)
 export ROUTE_SETUP_MARGIN   = 30
 export PRE_GLOBAL_ROUTE_TCL = $(LPF_SCRIPTS)/route_margin.tcl
 
-# Hold inside the partition reads 4 to 6 ps worse in flat timing across both levels than alone, and detailed routing
-# took another 7 ps from the global route's figure
-export HOLD_SLACK_MARGIN = 15
+# The margin that leaves 10 ps of hold at FF in sign-off and in flat timing is derived in the plan
+export HOLD_SLACK_MARGIN = 20
 
 # The scan enable tree, buffered to the slew limit at global route, came out up to 16% over it after detailed routing
 export SLEW_MARGIN = 20
@@ -81,6 +83,12 @@ export SLEW_MARGIN = 20
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# POST-ROUTE ECO
+# Repair on the extracted routed database, then legalisation and routing of the changed nets, ahead of the fillers
+export PRE_FILLCELL_TCL = $(LPF_SCRIPTS)/eco.tcl
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 20
 
 # FINISHING
 # The fake SRAMs have no layout, so the merged GDS holds them as empty cells

@@ -43,7 +43,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps follow the outline, so the outline is refined twice with the tap area of the last guess
+# The utilization target holds for the routed partition, whose cells outgrow the netlist's by the tree, port and
+# hold buffers and repair
+set cell_area [expr {$cell_area * $::env(SLICE_CELL_GROWTH)}]
+
+# Taps follow the outline, so the outline is refined twice with the tap area of the last guess. The width rounds down
+# to its step, which keeps the die within the area that the target gives.
 set utilization $::env(SLICE_UTILIZATION)
 set aspect $::env(SLICE_ASPECT)
 set tap_area 0.0
@@ -51,7 +56,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
   set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
   set height [expr {$rows * $row_height}]
-  set width [expr {round($core_area / $height / $width_step) * $width_step}]
+  set width [expr {floor($core_area / $height / $width_step) * $width_step}]
 
   # Each row gets two end caps and a tap every tap distance, and a row cut by a macro two more end caps
   set tap_count [expr {$rows * (2 + floor($width / $tap_distance)) + 2 * $macro_rows}]

@@ -64,8 +64,10 @@ set centre [expr { ($partition_y + ([lindex $lower 0] + [lindex $lower 1]) / 2.0
 set m6_offset [expr { fmod($centre, $strap_pitch) }]
 
 # MESH GAPS
-# M7 straps stand in the gaps between the mesh's M7 stripes, VDD and VSS in alternate gaps every second stripe
-# period, and each carries an M9 strap above it so that V6 to V8 form stacks.
+# The mesh period is taken between two unclipped stripes, since the first one is cut at the die edge. Every gap then
+# carries an M7 and M9 column, VDD and VSS alternately, so that any bump covers an M9 strap of its own net. Over the
+# spine the M7 columns come in pairs with a pair of gaps left free between them, so that the spine keeps its tracks.
+# Over the partitions, whose grids replace the core grid's M7, there is one in every gap. M9 runs in every gap.
 set m7 [$tech findLayer M7]
 set stripes {}
 foreach obstruction [$block getObstructions] {
@@ -78,11 +80,12 @@ set stripes [lsort -integer -index 0 $stripes]
 if { [llength $stripes] < 3 } {
   utl::error FLW 943 "The M7 mesh stripes are missing; the floorplan must reserve them first."
 }
-set period [expr { [lindex $stripes 1 0] - [lindex $stripes 0 0] }]
+set period [expr { [lindex $stripes 2 0] - [lindex $stripes 1 0] }]
 set first_gap [expr { ([lindex $stripes 0 1] + [lindex $stripes 1 0]) / 2.0 }]
+set gap_pitch [expr { $period / double($dbu) }]
 set m7_width 0.544
+set m8_width 1.6
 set m9_width 1.6
-set column_pitch [expr { 4 * $period / double($dbu) }]
 set column_offset [expr { ($first_gap - [$core xMin]) / double($dbu) }]
 
 # STANDARD CELL GRID
@@ -94,11 +97,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
 
 # UPPER GRID
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr { $column_pitch / 2 - $m7_width }] \
-  -pitch $column_pitch -offset $column_offset
-add_pdn_stripe -grid core -layer M8 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $column_pitch / 2 - $m9_width }] \
-  -pitch $column_pitch -offset $column_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr { $gap_pitch - $m7_width }] \
+  -pitch [expr { 4 * $gap_pitch }] -offset $column_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr { $strap_pitch / 2 - $m8_width }] -pitch $strap_pitch \
+  -offset $m6_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $gap_pitch - $m9_width }] \
+  -pitch [expr { 2 * $gap_pitch }] -offset $column_offset
 
 # VIAS
 # V6 and V8 arrays get wider cut pitches than pdngen's default, which breaks the kit's via spacing rules.
@@ -110,7 +114,25 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION PINS
-# The M7 straps land on the partitions' M6 straps where they cross.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list [[$partition getMaster] getName]] \
-  -orient {R0 MY} -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+# The M7 straps land on the partitions' M6 straps where they cross. Each column of partitions has a grid of its own,
+# since an instance grid counts its offsets from the instance's edge.
+set columns {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    dict lappend columns [[$inst getBBox] xMin] [$inst getName]
+  }
+}
+set index 0
+dict for {x_min names} $columns {
+  set edge [expr { ($x_min - [$core xMin]) / double($dbu) }]
+  set gap [expr { int(ceil(($edge - $column_offset + $m7_width / 2) / $gap_pitch)) }]
+  set offset [expr { $column_offset + $gap * $gap_pitch - $edge }]
+  set starts_with [expr { $gap % 2 == 0 ? $first : ($first == "POWER" ? "GROUND" : "POWER") }]
+  set grid partitions_$index
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $names -halo {0 0 0 0} -starts_with $starts_with
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr { $gap_pitch - $m7_width }] \
+    -pitch [expr { 2 * $gap_pitch }] -offset $offset
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+  incr index
+}
