@@ -162,7 +162,9 @@ BUILD_THREADS        ?= 10
 SLICE_SIGNOFF_THREADS ?= 4
 TOP_SIGNOFF_THREADS   ?= 10
 
-signoff: slice-signoff slice-checks top-signoff top-checks handoff
+# The hand-off views are gathered once both levels and their checks have run
+signoff: slice-signoff slice-checks top-signoff top-checks
+	$(MAKE) handoff
 
 slice-build:
 	$(MAKE) -j1 -C flow slice-gds THREADS=$(BUILD_THREADS)
