@@ -37,6 +37,12 @@ top-scan-shift:
 top-scan-shift-bad:
 	tests/cases/scan_break_top.sh $(TOP_ODB) $(SLICE_FINAL_ODB)
 
+# SPINE UNITS
+# Cells and flops of each spine unit for the plan, from the flow's synthesis with every module kept
+.PHONY: spine-units
+spine-units:
+	scripts/spine_units.sh
+
 # PARTITION TO GLOBAL PLACEMENT
 place:
 	$(MAKE) -C flow slice-place THREADS=$(THREADS)
