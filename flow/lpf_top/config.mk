@@ -75,8 +75,8 @@ export LPF_SDC                = $(SDC_FILE)
 # TIMING REPAIR
 export ROUTE_SETUP_MARGIN   = 30
 export PRE_GLOBAL_ROUTE_TCL = $(LPF_SCRIPTS)/route_margin.tcl
-# The margin that leaves 10 ps of hold at FF in sign-off and in flat timing is derived in the plan
-export HOLD_SLACK_MARGIN    = 20
+# The margins that leave 10 ps of hold at FF in sign-off and in flat timing are derived in the plan
+export HOLD_SLACK_MARGIN    = 30
 export SLEW_MARGIN          = 20
 
 # ROUTING
@@ -88,7 +88,7 @@ export MAX_ROUTING_LAYER = M7
 # Repair on the extracted routed database, then legalisation and routing of the changed nets, ahead of the fillers
 export PRE_FILLCELL_TCL = $(LPF_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 20
+export ECO_HOLD_MARGIN  = 12
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LPF_DESIGN)/layer_rc.tcl

@@ -1,0 +1,139 @@
+# POST-ROUTE ECO REPAIR
+# Run by eco.tcl in a session of its own on the routed database: repair on extracted parasitics, each corner reading
+# its own copy, then new and resized cells are legalised, their nets routed again, and the fillers placed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_propagated_clock [all_clocks]
+
+proc eco_slack {label} {
+  foreach corner $::env(CORNERS) {
+    utl::report [format "ECO %s: %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_2_route_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_2_route_eco.spef
+}
+eco_slack "before repair"
+
+# SNAPSHOT
+# Each instance's master and place, and each net's pins, so that changed nets can be found after repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# LEGALISATION
+# Only new and resized cells move; the rest are locked for the detailed placer
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName] } {
+    lappend changed_insts $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed or when one of its cells is new, resized or moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] }]
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $moved [[$iterm getInst] getName]] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::report "ECO: [llength $changed_insts] new or resized cells, [dict size $moved] cells placed anew, $rerouted nets to route again"
+foreach inst [lrange $changed_insts 0 19] {
+  utl::report "ECO cell [$inst getName] [[$inst getMaster] getName]"
+}
+
+# New cells get pin access points before their nets are routed, as in the flow's global route. The routed partition
+# leaves congested spots that the incremental global route reports again, though the nets there are unchanged.
+pin_access
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+# ROUTING
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if { ![design_is_routed] } {
+  utl::error FLW 962 "The ECO left unrouted nets."
+}
+
+# PARASITICS AFTER THE ECO
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_3_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_3_eco.spef
+}
+eco_slack "after repair"
+
+# FILLERS
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $results/5_3_fillcell.odb
