@@ -305,10 +305,12 @@ losses come between the flow's repair and those figures:
   14.5 ps at the top by sign-off. The top's loss was on the completion port (``cpl_valid[0]`` to
   ``u_inflight.completion_take``).
 
-The flow therefore repairs hold with a 20 ps margin after the tree and at global route, which the first build's
-routing loss would still leave above zero, and a post-route ECO stage repairs again on the extracted routed database
-with a 20 ps margin, reading each corner's parasitics separately. Of the ECO's 20 ps, the 10 ps above the target cover
-the flat loss of up to 6 ps and the ECO's residual difference from sign-off.
+The flow therefore repairs hold after the tree and at global route with a margin of 20 ps in the partition, which
+its first build's loss of 4.6 ps would leave at about 15 ps, and of 30 ps at the top, which its loss of 14.5 ps would
+leave at about 15 ps. A post-route ECO stage then reads timing on the extracted routed database, each corner with its
+own parasitics, and repairs and routes again where hold is below 20 ps in the partition or 12 ps at the top. On the
+first build the ECO's reading of hold at FF was within 2 ps of sign-off's. The partition's 20 ps cover the 10 ps target,
+the flat loss of up to 6 ps and that residual; the top's 12 ps cover the target and the residual.
 
 Reset
 -----
