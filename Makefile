@@ -229,7 +229,8 @@ HANDOFF_THREADS = 3
 handoff:
 	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh $(HANDOFF_OUT)
 
-# Two SDC files that must fail the read-back: the top's functional SDC without ring_clk, and without its derates
+# Two SDC files that must fail the read-back: the top's functional SDC without ring_clk, whose worst slack overall is
+# unchanged, and without its derates
 handoff-bad:
 	@mkdir -p $(HANDOFF_CASES)
 	test -s $(HANDOFF_OUT)/sdc/lpf_top_func_ss.sdc -a -s $(HANDOFF_OUT)/checks/lpf_top_func_ss.figures
@@ -243,7 +244,8 @@ handoff-bad:
 		pids="$$pids $$!"; \
 	done; \
 	passed=0; for pid in $$pids; do wait $$pid && passed=1; done; test $$passed -eq 0
-	grep -E "no_ring_clk.sdc: read_sdc failed: .*ring_clk.* MISS$$" $(HANDOFF_CASES)/no_ring_clk.log
+	grep -E "no_ring_clk.sdc: Warning .* clock 'ring_clk' not found. MISS$$" $(HANDOFF_CASES)/no_ring_clk.log
+	grep -E "no_ring_clk.sdc: setup to ring_clk .* none here MISS$$" $(HANDOFF_CASES)/no_ring_clk.log
 	grep -E "no_derate.sdc: setup worst .* MISS$$" $(HANDOFF_CASES)/no_derate.log
 	grep -E "no_derate.sdc: hold worst .* MISS$$" $(HANDOFF_CASES)/no_derate.log
 
