@@ -2,8 +2,8 @@ THREADS ?= 8
 SIGNOFF  = signoff run -j $(THREADS)
 
 .PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map signoff slice-build slice-signoff \
-	slice-checks slice-floorplan-final slice-vt-final slice-scan-final top-build top-bumps-final top-signoff top-checks top-vt-final \
-	top-scan-final top-flat-final handoff ci clean
+	slice-checks slice-floorplan-final slice-vt-final slice-scan-final top-build top-bumps-final top-signoff top-checks \
+	top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final handoff ci clean
 
 # FUNCTION
 bench:
@@ -166,7 +166,7 @@ bump-map:
 SLICE_FINAL           = build/flow/lpf_slice/results/asap7/lpf_slice/base/6_final.odb
 BUILD_THREADS        ?= 10
 SLICE_SIGNOFF_THREADS ?= 4
-TOP_SIGNOFF_THREADS   ?= 10
+TOP_SIGNOFF_THREADS   ?= 8
 
 # The hand-off views are gathered once both levels and their checks have run
 signoff: slice-signoff slice-checks top-signoff top-checks
@@ -177,7 +177,7 @@ slice-build:
 	$(MAKE) -j1 -C flow slice-views THREADS=$(BUILD_THREADS)
 
 slice-signoff: slice-build
-	signoff run -j $(SLICE_SIGNOFF_THREADS) signoff/lpf_slice.toml
+	signoff run -j $(SLICE_SIGNOFF_THREADS) signoff/lpf_slice.toml --record
 
 slice-checks: slice-floorplan-final slice-vt-final slice-scan-final
 
@@ -203,9 +203,9 @@ top-bumps-final: top-build
 	diff signoff/lpf_top.bumps.toml build/bumps/lpf_top.bumps.toml
 
 top-signoff: top-build slice-signoff top-bumps-final
-	signoff run -j $(TOP_SIGNOFF_THREADS) signoff/lpf_top.toml
+	signoff run -j $(TOP_SIGNOFF_THREADS) signoff/lpf_top.toml --record
 
-top-checks: top-vt-final top-scan-final top-flat-final
+top-checks: top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final
 
 top-vt-final: top-build
 	$(MAKE) -j1 -C flow top-vt-check TOP_STAGE=6_final
@@ -215,6 +215,15 @@ top-scan-final: top-build
 
 top-flat-final: top-build
 	$(MAKE) flat-timing
+
+top-latency-final: top-build
+	$(MAKE) latency-gates
+
+top-pin-order-final: top-build
+	$(MAKE) pin-order
+
+top-budgets-final: top-build
+	$(MAKE) port-budgets
 
 # HAND-OFF VIEWS
 # GDS, partition abstract with its budgets and pin order, netlists of both levels and the flat one, SPEF, SDC and flat
