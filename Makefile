@@ -228,7 +228,7 @@ top-budgets-final: top-build
 # HAND-OFF VIEWS
 # GDS, partition abstract with its budgets and pin order, netlists of both levels and the flat one, SPEF, SDC and flat
 # timing in build/handoff, gathered from the built levels, their sign-off and flat timing without building them
-.PHONY: handoff-bad pin-order pin-order-bad port-budgets port-budgets-doc
+.PHONY: handoff-bad pin-order pin-order-bad port-budgets port-budgets-doc port-budgets-bad
 
 HANDOFF_OUT    ?= build/handoff
 HANDOFF_CASES   = build/handoff_cases
@@ -286,10 +286,19 @@ pin-order-bad:
 BUDGET_WORK ?= build/budgets
 BUDGET_LOGS  = $(foreach session,slow_func slow_shift fast_func fast_shift,$(BUDGET_WORK)/$(session).log)
 
+budget_placements = openroad -python -no_init -no_splash -threads 1 scripts/pin_order.py $(HANDOFF_LEF) \
+	--top $(TOP_ODB) --placements $(BUDGET_WORK)/placements.txt > $(BUDGET_WORK)/placements.log 2>&1
+
+# Corner, mode, top SPEF and log
+budget_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(1))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	FLAT_REPORTS=$(dir $(4))reports BUDGET_TABLE=$(4:.log=.tsv) BUDGET_PLACEMENTS=$(BUDGET_WORK)/placements.txt \
+	sta -no_init -no_splash -threads 1 -exit scripts/port_budgets.tcl > $(4) 2>&1
+
 port-budgets:
 	@mkdir -p $(BUDGET_WORK)
-	openroad -python -no_init -no_splash -threads 1 scripts/pin_order.py $(HANDOFF_LEF) --top $(TOP_ODB) \
-		--placements $(BUDGET_WORK)/placements.txt > $(BUDGET_WORK)/placements.log 2>&1
+	$(budget_placements)
 	$(MAKE) --no-print-directory -k -j$(FLAT_THREADS) --output-sync=target $(BUDGET_LOGS)
 	$(MAKE) --no-print-directory port-budgets-doc
 
@@ -298,13 +307,21 @@ port-budgets-doc:
 
 .PHONY: $(BUDGET_LOGS)
 $(BUDGET_LOGS): $(BUDGET_WORK)/%.log:
-	@FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
-		FLAT_LIBS="$(call flat_libs,$(word 1,$(subst _, ,$*)))" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-		FLAT_REPORTS=$(BUDGET_WORK)/reports BUDGET_TABLE=$(BUDGET_WORK)/$*.tsv \
-		BUDGET_PLACEMENTS=$(BUDGET_WORK)/placements.txt \
-		sta -no_init -no_splash -threads 1 -exit scripts/port_budgets.tcl > $@ 2>&1; \
+	@$(call budget_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TOP_SPEF),$@); \
 		status=$$?; grep -E "budget .*MISS$$|PORT BUDGETS|FLAT TIMING|^port_budgets" $@; exit $$status
+
+# An input that must fail: the top's SPEF with the clock nets to row 2 at 30 times their resistance, which clocks
+# u_slice_4 and u_slice_5 late, while rows 0 and 1 keep their budgets
+BUDGET_CASES = $(BUDGET_WORK)/cases
+
+port-budgets-bad:
+	@mkdir -p $(BUDGET_CASES)
+	$(budget_placements)
+	python3 tests/cases/flat_late_row.py $(FLAT_TOP_SPEF) $(BUDGET_CASES)/late_row_2.spef 30 u_slice_4 u_slice_5
+	$(call budget_session,slow,func,$(BUDGET_CASES)/late_row_2.spef,$(BUDGET_CASES)/late_row_2.log); test $$? -eq 1
+	grep -E "budget u_slice_4 .*MISS$$" $(BUDGET_CASES)/late_row_2.log
+	grep -E "budget u_slice_5 .*MISS$$" $(BUDGET_CASES)/late_row_2.log
+	test $$(grep -cE "budget u_slice_[0-3] .*pass$$" $(BUDGET_CASES)/late_row_2.log) -eq 40
 
 ci: bench place floorplan-check early
 
