@@ -306,11 +306,12 @@ losses come between the flow's repair and those figures:
   ``u_inflight.completion_take``).
 
 The flow therefore repairs hold after the tree and at global route with a margin of 20 ps in the partition, which
-its first build's loss of 4.6 ps would leave at about 15 ps, and of 30 ps at the top, which its loss of 14.5 ps would
-leave at about 15 ps. A post-route ECO stage then reads timing on the extracted routed database, each corner with its
-own parasitics, and repairs and routes again where hold is below 20 ps in the partition or 12 ps at the top. On the
-first build the ECO's reading of hold at FF was within 2 ps of sign-off's. The partition's 20 ps cover the 10 ps target,
-the flat loss of up to 6 ps and that residual; the top's 12 ps cover the target and the residual.
+its first build's loss of 4.6 ps would leave at about 15 ps, enough for the target and the flat loss, and of 30 ps at
+the top, which its loss of 14.5 ps would leave at about 15 ps. A post-route ECO stage then reads timing on the
+extracted routed database, each corner with its own parasitics, and repairs and routes again where hold is below 12 ps
+at either level. On the first build the ECO's reading of hold at FF was within 2 ps of sign-off's, so 12 ps covers the
+target and that residual. The ECO's detailed route rebuilds the whole block's routing, which costs as much as the
+first detailed route, so the margins before routing are set to leave it nothing to do.
 
 Reset
 -----

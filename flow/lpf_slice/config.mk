@@ -88,7 +88,7 @@ export MAX_ROUTING_LAYER = M6
 # Repair on the extracted routed database, then legalisation and routing of the changed nets, ahead of the fillers
 export PRE_FILLCELL_TCL = $(LPF_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 20
+export ECO_HOLD_MARGIN  = 12
 
 # FINISHING
 # The fake SRAMs have no layout, so the merged GDS holds them as empty cells
