@@ -1,6 +1,8 @@
 # POST-ROUTE ECO REPAIR
-# Run by eco.tcl in a session of its own on the routed database: repair on extracted parasitics, each corner reading
-# its own copy, then new and resized cells are legalised, their nets routed again, and the fillers placed.
+# Run twice by eco.tcl on the routed database, each time in a session of its own. With ECO_STEP = extract it writes the
+# parasitics. Extraction rewrites the wires of the database it runs on, so the repair reads that file in a fresh
+# session, each corner with its own copy. Where setup or hold misses its margin, the misses are repaired, new and
+# resized cells legalised, their nets routed again and the fillers placed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -8,25 +10,35 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_propagated_clock [all_clocks]
 
-proc eco_slack {label} {
-  foreach corner $::env(CORNERS) {
-    utl::report [format "ECO %s: %s setup %.1f ps, hold %.1f ps" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-  }
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
-
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_2_route_eco.spef
-file delete $::env(DESIGN_NAME).totCap
+if { $::env(ECO_STEP) == "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/5_2_route_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  exit 0
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/5_2_route_eco.spef
 }
-eco_slack "before repair"
+foreach corner $::env(CORNERS) {
+  puts [format "ECO before repair: %s setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+
+# MARGINS
+set misses {}
+foreach corner $::env(CORNERS) {
+  if { [sta::worst_slack -corner $corner -max] < $::env(ECO_SETUP_MARGIN)
+       || [sta::worst_slack -corner $corner -min] < $::env(ECO_HOLD_MARGIN) } {
+    lappend misses $corner
+  }
+}
+if { ![llength $misses] } {
+  puts "ECO: nothing to repair, setup and hold meet their margins ($::env(ECO_SETUP_MARGIN) and $::env(ECO_HOLD_MARGIN) ps)"
+  exit 0
+}
+puts "ECO: margins missed at [join $misses {, }]"
 
 # SNAPSHOT
 # Each instance's master and place, and each net's pins, so that changed nets can be found after repair
@@ -109,10 +121,8 @@ foreach net [$block getNets] {
   }
 }
 utl::report "ECO: [llength $changed_insts] new or resized cells, [dict size $moved] cells placed anew, $rerouted nets to route again"
-foreach inst [lrange $changed_insts 0 19] {
-  utl::report "ECO cell [$inst getName] [[$inst getMaster] getName]"
-}
 
+# GLOBAL ROUTE
 # New cells get pin access points before their nets are routed, as in the flow's global route. The routed partition
 # leaves congested spots that the incremental global route reports again, though the nets there are unchanged.
 pin_access
@@ -124,16 +134,8 @@ if { ![design_is_routed] } {
   utl::error FLW 962 "The ECO left unrouted nets."
 }
 
-# PARASITICS AFTER THE ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_3_eco.spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_3_eco.spef
-}
-eco_slack "after repair"
-
 # FILLERS
+# The final report extracts the repaired database and reports its timing
 filler_placement $::env(FILL_CELLS)
 check_placement
 orfs_write_db $results/5_3_fillcell.odb
