@@ -74,7 +74,8 @@ Severity is serious where the failing case loses function, throughput or a sign-
    * - R9
      - About 550 wires crossed the spine below row 2 against about 310 usable M7 tracks in a 30 um spine.
      - serious
-     - Ring node and core configuration at the bottom of the spine, partition chains joined per column, spine 40 um.
+     - Spine 40 um and partition chains joined per column. The ring node and core configuration, planned at the bottom
+       of the spine, are placed unfenced beside rows 1 and 2 (plan, Floorplan).
      - top global route at placement, top routing
      - pass (no overflow, no routing violation in the routed top)
    * - R10
@@ -82,13 +83,14 @@ Severity is serious where the failing case loses function, throughput or a sign-
      - serious
      - Vertical H-tree from the spine's mid-height with equal branches and a matched spine branch.
      - flat timing skew report per row
-     - pass (19.2 to 34.2 ps at SS, 18.9 to 32.4 ps at FF, runs/top_route.rst)
+     - pass (17.7 to 29.4 ps at SS, 12.6 to 26.7 ps at FF, runs/closing_build.rst)
    * - R11
      - With each bump as one source point the top's drop came to about 2.5%, above its 2% share.
      - serious
-     - Bumps modelled as pads of source points on the M9 straps, rows over the tag-bank bands.
+     - Bumps modelled as pads of source points on the M9 straps, rows over the tag-bank bands; an M7 and M9 column in
+       every mesh gap over the partitions and 1.6 um M8 in the top's grid.
      - sign-off ir at both levels with the bump map
-     - open: partition 0.67%, top 3.60% with the bump map (runs/ir_bumps.rst)
+     - pass: partition 0.67% on both rails, top 1.08% (VDD) and 0.45% (VSS) with the bump map, 1.75% and 1.12% summed (runs/closing_build.rst)
    * - R12
      - A row pitch of 83 um missed the cell rows, the 5.4 um strap pitch and the 0.192 um pin period.
      - minor

@@ -285,9 +285,12 @@ starts among the spine's core-clock registers, which are placed from the core re
 counts at about 300 um, and beside the upper end of the quota loop (91 to 167 um). It reaches the request ports about
 100 um below it and the counts about 145 um above it.
 
-The partition's own tree puts its registers 168 to 244 ps behind its ``clk`` pin at SS (the view's minimum and maximum
-clock tree path). With four spine chain stages, the clock arrivals printed after the tree is built put the spine's
-registers at 483 to 507 ps at SS, inside the partitions' 451 to 527 ps (runs/top_route.rst). On the routed database
+The partition's own tree puts its registers 168 to 244 ps behind its ``clk`` pin at SS in the first build and 177 to
+217 ps in the closing build (the view's minimum and maximum clock tree path). With four spine chain stages, the clock
+arrivals printed after the tree is built put the spine's registers at 483 to 507 ps at SS, inside the partitions' 451
+to 527 ps, in the first build (runs/top_route.rst), and at 512 to 535 ps against the partitions' 463 to 503 ps in the
+closing build (runs/closing_build.rst), whose partition pins are clocked at 286.1 to 286.4 ps. The port-register skew
+that flat timing measures stays within 30 ps per row in both. On the routed database
 the quota loop's registers are clocked at 482.8 to 501.3 ps and the request ports' at 482.2 to 490.9 ps at SS.
 
 Clock gates are the kit's integrated gating cell behind a wrapper, with its test enable on ``scan_en``. ``ring_clk``

@@ -117,3 +117,43 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 4,305
      - top_route.rst
+   * - Partition outline trial (variant outline)
+     - lpf_slice
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 51.1% of the core
+     - closure_trials.rst
+   * - Post-route ECO trials on copies of the first build
+     - both
+     - ECO, routing crashed or stopped
+     - +38.2 (partition)
+     - 0
+     - +10.4 (partition), -1.2 (top)
+     - congestion left
+     - 5,049 nets off their guides
+     - +0.9% (partition)
+     - closure_trials.rst
+   * - Closing build, partition (commit d061363)
+     - lpf_slice
+     - GDS, SIGNOFF PASS
+     - 0 (+21.8)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,205
+     - closing_build.rst
+   * - Closing build, top (commit d061363)
+     - lpf_top
+     - GDS, SIGNOFF PASS
+     - 0 (+37.2)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,669
+     - closing_build.rst

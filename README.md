@@ -6,67 +6,82 @@ slice and filter candidates against their prefetch-tracking tags. The spine in `
 in-flight prefetches for 16 partition IDs, throttles each ID once an epoch and grants up to two candidates a cycle onto
 two request ports. Configuration arrives on an 8-bit daisy-chained ring. The design holds 8 x 5 = 40 SRAMs.
 
-![Routed top](runs/top_route.png)
+![Routed top](runs/closing_top.png)
 
-The routed top (runs/top_route.rst): four rows of two partitions, left in R0 and right in MY, around the 41.5 um spine.
+The routed top of release 1.0 (runs/closing_build.rst): four rows of two partitions, left in R0 and right in MY,
+around the 41.5 um spine. The partition's own picture is in the same record.
 
-## Status
+## Release 1.0
 
-The partition `lpf_slice` is signed off: `SIGNOFF PASS lpf_slice` on its routed GDS (runs/slice_route.rst). The top
-`lpf_top` is routed to GDS with the partitions' layout merged in, and is not signed off. Its last full run, on commit
-70d4ec2 (runs/top_route.rst), reads `SIGNOFF OPEN lpf_top`: 28 checks pass, among them DRC, LVS, timing in both modes
-at every corner and the check of levels, and only the IR drop with the bump map is open. The open items are listed in
-`signoff/pending` with their figures.
+Release 1.0 is the design of commit d061363: its RTL (frozen at 683061a), constraints and flow. The closing build of
+that commit built both levels from RTL to GDS with `make -k -j2 signoff` in a clean clone; the record says where the
+run was restarted and which steps were run by hand (runs/closing_build.rst).
+The commits after it change only documents, run records, generated tables, the sign-off record and the pending list.
 
-RTL freeze: the RTL of commit 683061a is frozen, and both levels are built from it. A later RTL change needs
-a reason from a report, a review finding or a failing test.
+| Level | Sign-off | Release bars |
+| --- | --- | --- |
+| `lpf_slice` | `SIGNOFF PASS lpf_slice`, 27 passed, recorded | `SIGNOFF PASS lpf_slice`, 29 passed |
+| `lpf_top` | `SIGNOFF PASS lpf_top`, 29 passed, recorded | not finished: the run under the release bars was started after the recorded run and had not ended when this release was written |
+
+Both levels are signed off. Open items are listed under Closed and open below; none of them is a sign-off check.
+
+RTL freeze: the RTL of commit 683061a is frozen, and both levels are built from it. A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the run records in `runs/`, on the commit that each names. Figures that involve the SRAMs rest on
-their abstract, typical-only views and are estimates.
+Figures come from the closing build (commit d061363, runs/closing_build.rst) unless a row names another run. Figures
+that involve the SRAMs rest on their abstract, typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained requests per 1,000 cycles | at least 1,900 | 1,999 | bench `workload`, sign-off of both levels |
-| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice | bench `latency`, sign-off of both levels |
+| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice, on the routed gates too | bench `latency`; `make latency-gates` (runs/latency_gates.rst) |
 | Coverage of lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.3% | sign-off `coverage`, in CI |
-| Mutants caught, all and control | 85% and 70% | top 90% and 90%, partition 93% and 100% | `make mutants`, in CI |
-| Partition cells | about 24,000 | 23,732 at synthesis (STREAMS 14) | runs/slice_route.rst |
-| Spine cells | about 15,000 planned | 31,636 at synthesis | runs/top_route.rst |
-| Core clock at SS, partition | 1.176 ns, 5% OCV, 35 ps uncertainty | setup +41.7 ps, hold +10.4 ps at FF | runs/slice_route.rst |
-| Core clock at SS, top through the partition views | the same | setup +35.6 ps at SS, hold +0.5 ps at FF | runs/top_route.rst |
-| Flat timing across both levels, SS and FF, both modes | closes | closes: functional setup +35.6 ps at SS, hold +17.0 ps at SS and +1.6 ps at FF; shift hold +15.6 and +2.0 ps | runs/top_route.rst |
-| Skew at partition port registers through the hierarchy | within 100 ps | 19.2 to 34.2 ps at SS, 18.9 to 32.4 ps at FF, per row | runs/top_route.rst |
-| Partition utilization | 53% | 54.2% at global placement, 55.4% routed (open) | runs/slice_route.rst |
-| Partition outline | about 3:2 | 115.776 x 79.110 um (1.46) | runs/slice_route.rst |
-| Die | plan's 284 x 346 um | 286.848 x 345.600 um (99,135 um2) | runs/top_route.rst |
-| Plain channels between partitions | at most 10 um | 7.29 um | top floorplan check |
-| SLVT share | at most 25% at each level | partition 0.7%, top 13.9% | `make -C flow slice-vt-check`, `top-vt-check` |
-| Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.67%, top 3.60% with the bump map (open) | runs/ir_bumps.rst |
-| Scan shift through every chain | every bit | 4 x 607 in the partition, 11 chains and 23,510 flops at the top | `make scan-shift`, `make top-scan-shift` |
-| DRC and LVS | clean | clean at both levels | runs/slice_route.rst, runs/top_route.rst |
+| Mutants caught, all and control | 85% and 70% | partition 93% and 100%, top 90% and 90% | sign-off `mutants`, in CI |
+| Partition cells | about 24,000 | 23,732 at synthesis, 24,462 routed | sign-off `design` |
+| Spine cells | about 15,000 planned | 31,636 at synthesis (units in the plan) | `make spine-units` |
+| Core clock, partition | 1.176 ns, 5% OCV, 35 ps uncertainty | setup +21.8 ps at SS, hold +14.9 ps at FF | sign-off `slack` |
+| Core clock, top through the partition views | the same | setup +37.2 ps at SS, hold +12.7 ps at FF | sign-off `slack` |
+| Flat timing across both levels, SS and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold +38.2 and +41.3 ps at SS, +4.8 and +5.3 ps at FF (open) | `make flat-timing` |
+| Skew at partition port registers through the hierarchy | within 100 ps | 17.7 to 29.4 ps at SS, 12.6 to 26.7 ps at FF, per row | `make flat-timing` |
+| Partition utilization after routing | 53% +-1 | 53.2% | `make -C flow slice-floorplan-check SLICE_STAGE=6_final` |
+| Partition outline | about 3:2, at most 9,700 um2 | 117.504 x 81.540 um (1.44), 9,581 um2 | sign-off `goals` |
+| Die | at most 101,600 um2 | 290.304 x 345.600 um, 100,329 um2 | sign-off `goals` |
+| Plain channels between partitions | at most 10 um | 4.86 um | top floorplan check |
+| SLVT share | at most 25% at each level | partition 0.6%, top 12.1% | `slice-vt-check`, `top-vt-check` |
+| Static IR drop per rail, bump map | 1% partition, 2% top, 3% summed | partition 0.67% and 0.67%, top 1.08% and 0.45%, summed 1.75% and 1.12% (VDD, VSS) | sign-off `ir` |
+| Power at TT on the workload | none set | partition 18.9 mW, top 159.6 mW (estimates) | sign-off `power` |
+| Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,510 flops at the top | `scripts/check_scan_shift.sh` |
+| DRC, LVS and routing | clean | clean at both levels | sign-off |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived sizes and the clock tree as built
-(`doc/plan.rst`), the review table (`doc/design_review.rst`), the full RTL at its specified size, the reference model
-and the self-checking bench, which passes at both levels and catches enough mutants at both. The partition is signed
-off. The top is routed with our own H-tree, and its flat timing across both levels, the scan shift through its chains
-and the four-state reset simulation are run by our own scripts, each seen to fail on a bad input.
+Closed: the specification (`doc/interface.rst`), the plan with its derived sizes, the spine's units and the clock tree
+as built (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the generated pin
+order and port budgets (`doc/integration.rst`), the full RTL at its specified size, the reference model and the
+self-checking bench, which passes at both levels and catches enough mutants at both. Both levels are signed off on the
+closing build. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state reset, flat timing, M7
+mesh reservation, pin order and port budgets, latency on gates) are each seen to fail on a bad input.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Static IR drop at the top with the bump map is 3.60% (VDD) and 2.72% (VSS) against its 2% share. A denser M7 and M9
-  grid with a wider M8 gave 1.54% and 0.91% on a copy of the routed top, but it is not yet in the flow, where it takes
-  about five more M7 tracks of every 96 (runs/ir_bumps.rst). The SRAMs count their Liberty power on top of the
-  specification's 1.2 and 1.8 mW, so the power and drop figures of both levels are overstated.
-- The partition's utilization is 55.4% after routing against 53%. A target of 52% for the outline would bring it in,
-  and needs both levels to be built again.
-- The spine is twice the planned 15,000 cells and is placed unfenced beside rows 0 to 2, since a region at the bottom
-  of the spine, as planned, lost 58 to 67 ps and overflowed (runs/top_place.rst).
-- Hold at FF on the completion port has 0.5 ps left at the top and 1.6 ps flat, since the port's budget leaves no hold
-  margin there.
+- Flat timing across both levels misses the plan's 10 ps hold target at FF: 4.8 ps in functional mode and 5.3 ps in
+  scan shift, on `slice_data` inputs that the top takes at the die's edge and the partitions capture (for example
+  `slice_data[317]` into `u_slice_4`). The top's input budget counts from the spine's mean register arrival, while
+  these registers are clocked later in the partition. The top's sign-off reads the same path at +12.7 ps through the partition's Liberty view, and neither level's repair sees the path whole. Sign-off passes
+  at both levels. A hold margin on the partition's `obs_` inputs, or a repair of the top against flat timing, is the
+  fix; neither has been built.
+- The post-route ECO stage ran on both levels of the closing build and found nothing to repair (hold 14.9 ps and
+  13.0 ps at FF against its 12 ps threshold). Its repair and routing have not been seen to finish: on copies of the
+  first build the routing started from as many violations as a fresh route and was stopped after an hour
+  (runs/closure_trials.rst).
+- The spine is 31,636 cells against the plan's first estimate of 15,000, placed unfenced; the plan gives its units and
+  the reasons.
+- SRAM power, and so the IR drop, rests on the kit's typical-only abstract views; the SRAMs count at their Liberty
+  power (2.42 and 4.71 mW), above the specification's 1.2 and 1.8 mW, so the drop is an upper bound.
+- The top's sign-off under the release bars (`signoff run signoff/lpf_top.toml --release`) has not been seen to
+  end; it needs about 45 minutes after the recorded run.
 The mutation survivors left are listed with their reasons in runs/mutants.rst.
 
 ## Use
@@ -81,18 +96,20 @@ failing on bad inputs), and runs the early sign-off of both levels. Other target
 
 | Command | Does |
 | --- | --- |
-| `make -k signoff` | both levels from RTL to GDS, the sign-off command on each, and our own checks on the routed databases (several hours) |
-| `make handoff` | the hand-off views in `build/handoff`: merged GDS, partition LEF and Liberty per corner, both levels' netlists and the flat one, SPEF, SDC |
+| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets and the hand-off (about five hours) |
+| `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off and flat timing, without building them: merged GDS, flat and per-level netlists, the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
 | `make bench`, `make mutants` | the bench and the mutation check at both levels |
 | `make flat-timing` | flat timing across both levels at SS and FF in both modes, with the skew at partition port registers per row |
+| `make latency-gates` | the bench's latency test on the routed top with the routed partition in all eight places |
 | `make scan-shift`, `make top-scan-shift` | scan shift through every chain of the partition and of the top |
 | `make reset-x` | the four-state reset simulation |
+| `make pin-order`, `make port-budgets` | the generated pin order and port budget tables in `doc/`, from the routed levels |
+| `make spine-units` | the plan's table of spine units, from the flow's synthesis with every module kept |
 | `make place`, `make top-place` | the partition, or the partition's placed views and the top, to global placement |
 | `make early` | the early sign-off of both levels |
-| `make bump-map` | the top's bump map for the sign-off's IR drop, from the routed top |
+| `make bump-map` | the top's bump map for the sign-off's IR drop |
 
-The top's constraints source the sign-off command's `sdc.tcl` for the port budgets' reference arrival, so the
-hand-off SDC needs that file beside it.
+Each own check has a failing case as a target of its own (`*-bad`).
 
 ## Tools
 
@@ -112,6 +129,6 @@ the plain utilities it uses.
 | `flow/` | flow settings and Tcl hooks for both levels |
 | `scripts/` | own checks that the sign-off command does not make, the bump map and the hand-off script |
 | `signoff/` | sign-off configuration, locked limits, the generated bump map and pending misses |
-| `doc/` | specification, plan and review table |
+| `doc/` | specification, plan, review table, integration notes and the generated pin order and port budgets |
 | `runs/` | run table and records |
 | `tests/` | bad inputs that our own checks must reject, and the benches of the scan and reset checks |
