@@ -2,28 +2,32 @@ Closing build of both levels
 ============================
 
 Both levels were built from RTL to GDS by ``make -k -j2 signoff`` in a clean clone of the repository, with its build
-folder a link to an empty folder under /var/cache, at ``BUILD_THREADS`` = 10 (4 for the partition's sign-off, 8 for
-the top's). The RTL is that of commit 683061a throughout.
+folder a link to an empty folder under /var/cache, at ``BUILD_THREADS`` = 10. The RTL is that of commit 683061a
+throughout, and every result below is what commit d061363 builds.
 
 How the run went
 ----------------
 
-The run was started on commit ed66b8f and was brought forward three times, each time at a stage whose inputs the later
-commits had not changed, so that every result is what commit d061363 builds:
+The run was started on commit ed66b8f. Later commits were merged into the clone only where the stages still to come
+read the files that they changed:
 
-- At the partition's detailed route (58 minutes in) make was stopped and started again on commit 2c342e0. That commit
-  records both levels' sign-off runs and lowers the partition's post-route repair threshold to 12 ps, after a trial
-  showed that the ECO's detailed route costs a full route (runs/closure_trials.rst). Synthesis and placement were
-  found up to date and were not run again. The first restart ran on the old commit by mistake and was stopped in its
-  fill-cell stage.
-- The partition's first sign-off failed ``lvs`` and ``routing``: five M2 wires of the database were missing from the
-  GDS, and thousands of minimum-area and corner-spacing markers stood in the database. The ECO's extraction had run in
-  the fill-cell stage's own session, and extraction drops the wires' patches (the sign-off notes it: "extract_parasitics
-  drops them, so write the database and the DEF before it"). Commit d061363 moved extraction into sessions of its own.
-  The partition's stages from the fill-cell stage on were run again on that commit (6 minutes), and its views came out
-  byte for byte as before, so the top, then at its clock tree, was left to go on.
-- The partition's sign-off was then run by hand with make's own command line, since make does not run a target again
-  after its failure. The top's fill-cell stage ran on commit d061363 as well.
+- At the end of the partition's detailed route (90 minutes in) make was stopped and started again, to take the sign-off
+  record into the Makefile and the partition's post-route repair threshold of 12 ps, after a trial showed that the
+  ECO's detailed route costs a full route (runs/closure_trials.rst). The first restart ran on the old commit by mistake
+  and was stopped in its fill-cell stage; the second ran on commit 2c342e0. Synthesis, placement and routing were found
+  up to date and were not run again.
+- The partition's first sign-off showed ``lvs`` and ``routing`` failing and was stopped: five M2 wires of the database
+  were missing from the GDS, and thousands of minimum-area and corner-spacing markers stood in the database. The ECO's
+  extraction had run in the fill-cell stage's own session, and extraction drops the wires' patches (the sign-off notes
+  it: "extract_parasitics drops them, so write the database and the DEF before it"). Commit d061363 moved extraction
+  into sessions of its own. The partition's stages from the fill-cell stage on were run again on that commit by hand
+  (``make -C flow slice-gds``, 6 minutes), and its views, written again, came out byte for byte as before, so the top,
+  then at its clock tree, was left to go on. The top's fill-cell stage ran on commit d061363.
+- Make does not run a target again after its failure in the same run, so it left out the top's sign-off and the
+  hand-off. Both levels' sign-off, the partition's own checks and ``make handoff`` were run by hand with the Makefile's
+  command lines; the top's sign-off at 12 threads instead of 8.
+- In make's run the top's own checks passed (SLVT share, bump map against the built top, scan shift, latency on gates,
+  pin order, port budgets), and ``make flat-timing`` failed on hold at FF (below).
 
 Partition lpf_slice
 -------------------
@@ -34,22 +38,22 @@ Partition lpf_slice
 
 .. image:: closing_slice.png
 
-========================================= ================================ ========================================
-Target                                    Measured                         From
-========================================= ================================ ========================================
-Outline                                   117.504 x 81.540 um, 9,581 um2   sign-off ``goals`` (at most 9,700 um2)
-Utilization after routing                 53.2% (53% +-1)                  ``make -C flow slice-floorplan-check``
-Setup at SS, functional                   +21.8 ps                         sign-off ``slack``
-Hold at FF, both modes                    +14.9 ps                         sign-off ``slack``
-Hold at SS                                +45.8 ps                         sign-off ``slack``
-Port-register skew                        11.6 ps                          sign-off
-Clock slew                                29.8 ps                          sign-off
-Static IR drop                            VDD 0.666%, VSS 0.669% (1%)      sign-off ``ir``
-Power at TT on the workload               18.9 mW, 14.4 mW of it SRAMs     sign-off ``power`` (estimate)
-SLVT share                                138 of 24,462 cells, 0.6%        ``make -C flow slice-vt-check``
-Scan shift                                4 chains, 2,428 flops            ``scripts/check_scan_shift.sh``
-DRC, LVS, routing                         clean                            sign-off
-========================================= ================================ ========================================
+=========================== ============================== ======================================
+Target                      Measured                       From
+=========================== ============================== ======================================
+Outline                     117.504 x 81.540 um, 9,581 um2 sign-off ``goals`` (at most 9,700 um2)
+Utilization after routing   53.2% (53% +-1)                ``make -C flow slice-floorplan-check``
+Setup at SS, functional     +21.8 ps                       sign-off ``slack``
+Hold at FF, both modes      +14.9 ps                       sign-off ``slack``
+Hold at SS                  +45.8 ps                       sign-off ``slack``
+Port-register skew          11.6 ps                        sign-off
+Clock slew                  29.8 ps                        sign-off
+Static IR drop              VDD 0.666%, VSS 0.669% (1%)    sign-off ``ir``
+Power at TT on the workload 18.9 mW, 14.4 mW of it SRAMs   sign-off ``power`` (estimate)
+SLVT share                  138 of 24,462 cells, 0.6%      ``make -C flow slice-vt-check``
+Scan shift                  4 chains, 2,428 flops          ``scripts/check_scan_shift.sh``
+DRC, LVS, routing           clean                          sign-off
+=========================== ============================== ======================================
 
 The flow's own figures: detailed route 65 minutes at 10 threads, from 9,297 violations at its first iteration to none
 at its fifth. Repair after the tree inserted 1,365 hold buffers to the 20 ps margin and left setup +30.9 ps and hold
@@ -65,7 +69,7 @@ Sign-off read the same slack as the ECO stage at both corners. Setup is 20 ps sm
 Top lpf_top
 -----------
 
-``signoff run -j 12 signoff/lpf_top.toml --record``, on the partition's signed-off views and GDS::
+``signoff run -j 12 signoff/lpf_top.toml --record`` (43 minutes), on the partition's signed-off views and GDS::
 
    SIGNOFF PASS lpf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -75,24 +79,24 @@ The first sign-off of this top, at 8 threads, was stopped after 16 minutes: its 
 failed the two pending rows of the IR drop, which nothing failed under any more ("remove the row"). The rows were
 removed and the run repeated.
 
-========================================= ================================ ========================================
-Target                                    Measured                         From
-========================================= ================================ ========================================
-Die                                       290.304 x 345.600 um, 100,329 um2 sign-off ``goals`` (at most 101,600 um2)
-Setup at SS, functional                   +37.2 ps                   sign-off ``slack``
-Hold at FF / SS, functional               +12.7 / +43.9 ps sign-off ``slack``
-Hold in scan shift, worst corner          +12.7 ps              sign-off ``slack``
-Static IR drop with the bump map          VDD 1.08%, VSS 0.45% (2%) sign-off ``ir``
-IR drop summed with the partition's       VDD 1.75%, VSS 1.12% (3%) both sign-off runs
-Power at TT on the workload               159.6 mW                   sign-off ``power`` (estimate)
-Clock slew                                31.9 ps                    sign-off
-SLVT share                                4,563 of 37,634 cells, 12.1%     ``make -C flow top-vt-check``
-Scan shift                                11 chains, 23,510 flops          ``make top-scan-shift`` (265 s)
-Latency on the routed gates               9 cycles on every slice (11)     ``make latency-gates``
-Pin order                                 1,480 pins of 8 placements       ``make pin-order``
-Bump map against the built top            unchanged, 30 VDD and 42 VSS     ``top-bumps-final``
-DRC, LVS, routing                         clean                            sign-off
-========================================= ================================ ========================================
+=================================== ================================= ========================================
+Target                              Measured                          From
+=================================== ================================= ========================================
+Die                                 290.304 x 345.600 um, 100,329 um2 sign-off ``goals`` (at most 101,600 um2)
+Setup at SS, functional             +37.2 ps                          sign-off ``slack``
+Hold at FF and SS, functional       +12.7 and +43.9 ps                sign-off ``slack``
+Hold in scan shift, worst corner    +12.7 ps                          sign-off ``slack``
+Static IR drop with the bump map    VDD 1.08%, VSS 0.45% (2%)         sign-off ``ir``
+IR drop summed with the partition's VDD 1.75%, VSS 1.12% (3%)         both sign-off runs
+Power at TT on the workload         159.6 mW                          sign-off ``power`` (estimate)
+Clock slew                          31.9 ps                           sign-off
+SLVT share                          4,563 of 37,634 cells, 12.1%      ``make -C flow top-vt-check``
+Scan shift                          11 chains, 23,510 flops           ``make top-scan-shift`` (265 s)
+Latency on the routed gates         9 cycles on every slice (11)      ``make latency-gates``
+Pin order                           1,480 pins of 8 placements        ``make pin-order``
+Bump map against the built top      unchanged, 30 VDD and 42 VSS      ``top-bumps-final``
+DRC, LVS, routing                   clean                             sign-off
+=================================== ================================= ========================================
 
 The flow: global route without overflow (11.8% of the resources used), detailed route 53 minutes at 10 threads from
 9,660 violations to none. The H-tree brought clk to the eight partition pins at 286.1 to 286.4 ps at SS and to the
@@ -127,3 +131,11 @@ Not run or not seen
 - The top's sign-off under the release bars: started after the recorded run (about 45 minutes at 12 threads) and not seen to end.
 - The ECO's repair and routing did not run, since neither level missed its margin.
 - Flat timing at TT was not run.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit d061363 with a copy of the specification's folder beside it and an empty HOME,
+run at nice 10 beside the top's 12-thread sign-off: 16 passed, 0 failed in 17 minutes 46 seconds, against about
+31 minutes for the same steps one after another. The longest lane was the partition's (placement 705 s, then the
+partition's mutants).

@@ -1,5 +1,5 @@
 Closure trials ahead of the closing build
-========================================
+=========================================
 
 We tried each change of the closing build on the first routed build's databases (variant ``base``, commits ec0e914
 and 70d4ec2) or on a floorplan, before the full rebuild. The trials ran in scratch variants of the build folder

@@ -81,3 +81,14 @@ Not shown
 - The SRAMs are behavioural models, not the kit's views.
 - The bench requires exactly 9 cycles, so a slice at 10 or 11 cycles fails the check although it is within the bound.
 - The monitor leaves out accesses in the default drain window of 1,024 cycles, which the latency test keeps.
+
+Closing build
+-------------
+
+``make latency-gates`` ran again inside ``make -k -j2 signoff`` on the closing build of commit d061363
+(runs/closing_build.rst), whose routed netlists replace those of the first build under the same paths. Building the
+model took about 17 minutes at 3 threads beside the top's sign-off, and both runs about 4 s::
+
+   LATENCY PASS: every slice within 11 cycles
+
+Every slice, the farthest pair (row 0, slices 0 and 1) included, took 9 cycles from both starts, as in the first build.
