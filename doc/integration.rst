@@ -11,28 +11,32 @@ and M9 carry the supply.
 
 These notes give what the chip needs to place, connect, clock, reset, power and test the block. What is seen at the
 ports and in the configuration registers is specified in the Longboat-PF interface note, and the sizes, budgets and
-clock tree are derived in the Longboat-PF implementation plan. The block is not yet signed off. Its last routed build
-reads ``SIGNOFF OPEN lpf_top`` on the static IR drop alone. Figures below name the run record that holds them, and all
-of them come from that build (variant ``base``, commit 70d4ec2 for the top) unless a line says otherwise. The next
-build changes the die, the power grid and every figure that follows from them.
+clock tree are derived in the Longboat-PF implementation plan. Figures below come from the closing build, which built
+both levels from RTL to GDS in a clean checkout of commit d061363 (run record Closing build of both levels), unless a
+line says otherwise. Its sign-off reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``. Flat timing across
+both levels closes at SS, and at FF it holds with 4.8 ps on ``slice_`` inputs, short of the plan's 10 ps target (see
+Open items).
 
 Outline
 =======
 
-The die is 286.848 x 345.600 um (99,135 um2 against the specification's ceiling of 101,600 um2, run record Top to GDS
-and sign-off). From west to east it holds a 6.912 um margin for the ``slice_`` port buffers, the left column of
+The die is 290.304 x 345.600 um (100,329 um2 against the specification's ceiling of 101,600 um2, run record Closing
+build of both levels). From west to east it holds a 6.912 um margin for the ``slice_`` port buffers, the left column of
 partitions in R0, the 41.472 um spine, the right column in MY and a second 6.912 um margin. Column edges lie on a
 1.728 um grid, a whole number of sites and of every track pitch from M1 to M7.
 
-The partition is 115.776 x 79.110 um (run record Partition to GDS and sign-off). The four rows repeat at a pitch of
-86.4 um from the south edge, so the plain channels between them are 7.29 um wide and hold wires only. Row 0 is at the
-top. Slice ``2r`` sits left and slice ``2r+1`` right in row ``r``, and each partition's spine-side pins face the
-spine. The placements of the eight instances are listed with the pin order at the end of these notes.
+The partition is 117.504 x 81.540 um (9,581 um2 against its ceiling of 9,700 um2, run record Closing build of both
+levels). The four rows repeat at a pitch of 86.4 um from the south edge, so the plain channels between them are
+4.86 um wide and hold wires only. Row 0 is at the top. Slice ``2r`` sits left and slice ``2r+1`` right in row ``r``,
+and each partition's spine-side pins face the spine. The placements of the eight instances are listed with the pin
+order at the end of these notes.
 
 Ports
 -----
 
-Every signal port has a fixed place on the die edge. The supply pins are the M9 straps.
+Every signal port has a fixed place on the die edge. The supply pins are the M9 straps. The routed database also marks
+the ends of the M7 columns that meet the south edge over row 3 as pins of their net (20 for VDD and 18 for VSS,
+0.544 x 0.032 um).
 
 ================================================ ====== ===== ==========================================================
 Ports                                            Edge   Layer Place
@@ -53,7 +57,7 @@ they face (0.024 um on M4, 0.032 um on M6).
 
 The spine pins are 0.024 um wide and 0.240 um deep, on every fourth M5 track (0.192 um apart). The order is fixed
 about one centre pin, ``clk`` on the south edge and ``ring_rst_n`` on the north edge, each on the M5 track nearest the
-spine's centre line (x = 143.436 um in the base build). Offsets are in um from that centre pin, west negative.
+spine's centre line (x = 145.164 um). Offsets are in um from that centre pin, west negative.
 
 =================================================== =========================
 South edge, west to east                            Offset (um)
@@ -127,27 +131,34 @@ Slack at the ports
 ------------------
 
 The worst slack of each group across both levels follows. The slacks were read for these notes in the flat timing
-session (``scripts/flat_timing.tcl``) on the routed databases and extracted parasitics of the run record Top to GDS and
-sign-off, grouped by port. No run record keeps them per group. Setup is at SS and hold at SS and FF, in functional mode.
+session (``scripts/flat_timing.tcl``) on the routed databases and extracted parasitics of the closing build at commit
+d061363, grouped by port. No run record keeps them per group. Setup is at SS and hold at SS and FF, in functional mode.
 
 ================================= =========== ========= ========= ======================================================
 Ports                             Setup, SS   Hold, SS  Hold, FF  Worst hold at FF
 ================================= =========== ========= ========= ======================================================
-``slice_valid``, ``slice_data``   +412.8 ps   +33.6 ps  +1.6 ps   ``slice_data[149]`` to ``u_slice_2`` stage 1
-``cpl_valid``, ``cpl_pid``        +393.0 ps   +17.0 ps  +5.7 ps   ``cpl_valid[0]`` to the in-flight counts
-``req_ready``                     +200.3 ps   +41.5 ps  +15.4 ps  ``req_ready[1]`` to the request port
-``req_valid``, ``req_data``       +345.7 ps   +106.5 ps +51.1 ps  ``req_data[45]``
-``ring_in_valid``,                +2,677.3 ps +37.1 ps  +14.2 ps  ``ring_in_data[6]`` to the ring node
+``slice_valid``, ``slice_data``   +404.0 ps   +43.2 ps  +4.8 ps   ``slice_data[317]`` to ``u_slice_4`` stage 1
+``cpl_valid``, ``cpl_pid``        +363.8 ps   +38.2 ps  +23.7 ps  ``cpl_pid[2]`` to the in-flight counts
+``req_ready``                     +162.4 ps   +56.0 ps  +26.7 ps  ``req_ready[0]`` to the request port
+``req_valid``, ``req_data``       +329.6 ps   +115.4 ps +50.8 ps  ``req_data[36]``
+``ring_in_valid``,                +2,688.1 ps +56.8 ps  +30.3 ps  ``ring_in_valid`` to the ring node
 ``ring_in_data``
-``ring_id``                       +2,385.8 ps +148.4 ps +69.8 ps  ``ring_id[0]`` to the read reply
-``ring_out_valid``,               +2,786.5 ps +128.0 ps +71.2 ps  ``ring_out_valid``
+``ring_id``                       +2,289.3 ps +173.3 ps +87.2 ps  ``ring_id[2]`` to the read reply
+``ring_out_valid``,               +2,745.4 ps +113.4 ps +61.2 ps  ``ring_out_data[7]``
 ``ring_out_data``
 ================================= =========== ========= ========= ======================================================
 
-The top's own sign-off, which times the partitions through their Liberty views and takes the mean arrival over the
-spine's registers alone, reads the completion port closer: hold +0.5 ps at FF from ``cpl_valid[0]`` (run record Top to
-GDS and sign-off). In shift mode the scan inputs have +6,302.8 ps of setup at SS and +13.5 ps of hold at FF
-(``scan_in[8]``), and the scan outputs +6,679.0 ps and +59.3 ps (``scan_out[8]``).
+The ``slice_`` inputs hold at FF with less than the 10 ps that the plan's hold margin asks for across both levels. The
+five closest paths enter row 2 (``u_slice_4`` and ``u_slice_5``) on bits 49, 61 and 62 of their slice's access and end
+at the partition's first register stage.
+
+In shift mode the same paths hold with 5.3 ps at FF. The scan inputs have +6,310.5 ps of setup at SS and +26.1 ps of
+hold at FF (``scan_in[10]``), and the scan outputs +6,718.8 ps and +57.5 ps (``scan_out[8]``).
+
+The top's own sign-off times the partitions through their Liberty views and takes the mean arrival over the spine's
+registers alone. It passes in both modes at every corner, with setup +37.2 ps at SS and hold +43.9 ps at SS and
++12.7 ps at FF. Its closest hold is the same input, ``slice_data[317]`` into ``u_slice_4``, read 7.9 ps looser than
+the flat session reads it.
 
 Clocks
 ======
@@ -159,36 +170,46 @@ clocks only through two-flop synchronizers and the configuration handshake, and 
 period with no hold relation.
 
 ``clk`` enters on the south edge at the spine's centre. Our own H-tree of ``BUFx12_ASAP7_75t_L`` buffers carries it up
-the spine's centre line to a root midway between rows 1 and 2 (169.0 um above the south edge). Two levels of equal
+the spine's centre line to a root midway between rows 1 and 2 (169.8 um above the south edge). Two levels of equal
 branches reach a tap level with each row's partition ``clk`` pins, and each tap drives its row's two pins over equal
-wires. A fifth branch from the root runs through four delay stages to the spine's own tree, which starts 155.2 um above
+wires. A fifth branch from the root runs through four delay stages to the spine's own tree, which starts 147.7 um above
 the south edge. The chain makes the spine's registers about as late as the partitions' registers behind their own tree,
 so that registers on both sides of every partition port stay within 100 ps through the hierarchy. ``ring_clk`` enters
-on the north edge and has a tree of its own over its 593 registers, which lie from 118 um above the south edge up to
-the ring pins.
+on the north edge and has a tree of its own over its 593 registers, which lie from 115 um to 297 um above the south
+edge.
 
-=================================================== ==================== ===========================================
-Clock arrival, SS                                   Figure               Run record
-=================================================== ==================== ===========================================
-Partition ``clk`` pins, after the tree              283.3 to 283.7 ps    Top to GDS and sign-off (estimated wires)
-Partition registers behind their pin                168 to 244 ps        Top to GDS and sign-off (partition view)
-Spine registers, after the tree                     483.2 to 507.1 ps    Top to GDS and sign-off (estimated wires)
-Port-register skew per row, flat across both levels 19.2 to 34.2 ps      Top to GDS and sign-off (18.9 to 32.4 at FF)
-=================================================== ==================== ===========================================
+The arrivals below were read for these notes at SS and FF in the flat timing session on the routed databases and
+extracted parasitics of the closing build, as for the port slack. A partition's pin is taken at the first cell input
+on its ``clk`` net, and its registers include the SRAMs' clock pins. The port-register skew is that of
+``make flat-timing`` on the same build.
 
-The mean arrival at our registers is the moment from which every port budget counts. The sign-off of the routed top
-measures it as follows.
+=================================================== ==================== ====================
+Clock arrival                                       SS                   FF
+=================================================== ==================== ====================
+Partition ``clk`` pins                              273.1 to 289.2 ps    174.3 to 187.0 ps
+Partition registers behind their pin                185.3 to 220.2 ps    110.1 to 132.3 ps
+Partition registers                                 458.4 to 509.4 ps    284.4 to 319.3 ps
+Spine registers on ``clk``                          473.2 to 494.5 ps    287.2 to 301.9 ps
+Spine registers on ``ring_clk``                     203.0 to 216.7 ps    118.8 to 132.1 ps
+Port-register skew per row, flat across both levels 17.7 to 29.4 ps      12.6 to 26.7 ps
+=================================================== ==================== ====================
+
+The H-tree's taps differ by row after routing. Row 0 is the earliest and row 2 the latest, about 16 ps later at SS
+and 13 ps at FF, and the two pins of a row lie within 1 ps of each other. The flow's clock tree stage, on estimated
+wires, had put all eight pins within 286.1 to 286.4 ps at SS.
+
+The mean arrival at our registers is the moment from which every port budget counts. The top's sign-off in the
+closing build measures it as follows.
 
 ========== ========= ========= ========= ===================================================
 Clock      SS        TT        FF        Skew at the top's port registers, SS
 ========== ========= ========= ========= ===================================================
-clk        463.7 ps  346.8 ps  282.1 ps  8.5 ps over 116 port registers
-ring_clk   202.5 ps  151.6 ps  123.5 ps  37.5 ps over 224 port registers
+clk        482.2 ps  361.5 ps  293.1 ps  9.0 ps over 116 port registers
+ring_clk   209.0 ps  155.3 ps  125.7 ps  7.6 ps over 224 port registers
 ========== ========= ========= ========= ===================================================
 
-These figures are from the report of the sign-off run that the run record Top to GDS and sign-off describes, and the
-record itself quotes the figure of ``clk`` at SS. The clock slew is 32.9 ps at TT against 60 ps. Clock gates are the
-kit's integrated gating cell behind a wrapper, and ``scan_en`` opens all of them.
+These figures are from the report of that sign-off run. The clock slew is 31.9 ps at TT against 60 ps. Clock gates
+are the kit's integrated gating cell behind a wrapper, and ``scan_en`` opens all of them.
 
 Resets
 ======
@@ -224,13 +245,13 @@ packet cut by the reset is neither served nor passed on whole. A ring reset alon
 defaults, the core keeps running, and the core copy takes the defaults within 40 ring cycles of ring edge 4. Note that a
 node in reset passes no symbol, so a ring reset of one cluster stops the chip's ring for as long as it lasts.
 
-The top's sign-off runs the bench on the RTL and on the synthesized and routed netlists from random starting states,
-and both reset tests pass in each (run record Top to GDS and sign-off). The core reset test sends accesses at edges
-100, 261 and 262 after the first release and after each of two core resets in mid-traffic, and expects only the one
-at edge 262 to be taken and the first request at DRAIN + 6 (DRAIN 400 and 300). The ring reset test resets the ring in
-the middle of a read packet while symbols keep arriving through the release, again while the ring is idle, and once
-for a single ring edge. The four-state reset simulation (``make reset-x``) shows no control
-output unknown after reset.
+The top's sign-off runs the bench on the RTL, and on the synthesized and routed netlists from three random starting
+states and from all ones, and both reset tests pass in each (sign-off of the closing build). The core reset test sends
+accesses at edges 100, 261 and 262 after the first release and after each of two core resets in mid-traffic, and expects
+only the one at edge 262 to be taken and the first request at DRAIN + 6 (DRAIN 400 and 300). The ring reset test resets
+the ring in the middle of a read packet while symbols keep arriving through the release, again while the ring is idle,
+and once for a single ring edge. The four-state reset simulation (``make reset-x``) shows no control output unknown
+after reset.
 
 Configuration ring
 ==================
@@ -273,24 +294,30 @@ M9                none                                                  supply o
 ================= ===================================================== ===============================================
 
 Over the partitions the top routes on M7 alone, since the partition's abstract covers M1 to M6. The routed top uses
-little M7 for signals (556.5 um of 230,882 um of wire, run record Top to GDS and sign-off).
+little M7 for signals (1,092.4 um of 231,716 um of wire, sign-off of the closing build).
 
 The chip's cluster mesh passes over the die on M7. The M7 tracks are 0.064 um apart, the first at x = 0.016 um, and in
 every 96 tracks the first 32 belong to the mesh. Stripe i therefore covers x = 6.144 i - 0.016 um to 6.144 i + 2.032 um
-over the full die height, the first one cut at the west edge, and the base die holds 47 stripes. They are routing
-obstructions in our database, so none of our wires or straps lies in them. The 4.096 um gap between two stripes is
-ours, and its centre lies at x = 6.144 i + 4.080 um.
+over the full die height, the first one cut at the west edge. They are routing obstructions in our database, so none
+of our wires or straps lies in them. The 4.096 um gap between two stripes is ours, and its centre lies at
+x = 6.144 i + 4.080 um.
+
+Our database blocks 47 stripes (i = 0 to 46, 1,504 of the 4,536 tracks). On the 290.304 um die the pattern puts the
+start of a 48th stripe at the east edge, from x = 288.752 um on (24 tracks), and that piece is not blocked. None of
+our M7 lies there in the closing build, since the easternmost M7 wire is centred at x = 287.120 um, but nothing keeps
+the router out of it.
 
 The supply columns take part of each gap. A 0.544 um M7 strap blocks about 10 tracks, so a gap with a column keeps
 about 54 of its 64 tracks for signals (run record Static IR drop with the bump map). Over the partitions every gap has
-a column. Over the spine and margins two gaps of every four have one, which leaves about 59 of every 96 tracks there.
+a column. Over the spine two gaps of every four have one, which leaves about 59 of every 96 tracks there. The one gap
+in each side margin holds two columns.
 
 Power
 =====
 
 The partition's supply pins are its M6 straps, 0.288 um wide in VSS and VDD pairs on a 5.4 um pitch. The top reaches a
-partition only where an M7 column of the same net crosses one of those straps. The top's grid, as the flow's grid
-script now builds it, is as follows.
+partition only where an M7 column of the same net crosses one of those straps. The top's grid in the closing build is as
+follows.
 
 ====== ================================================================ ==============================================
 Layer  Straps                                                           Where
@@ -299,10 +326,11 @@ M1, M2 0.018 um followpins on every cell row                            spine an
 M5     0.12 um pairs on a 5.4 um pitch                                  spine and margins
 M6     pairs of the partition's own width, spacing and pitch, level     spine and margins
        with the partitions' M6 straps
-M7     0.544 um columns at the centres of the mesh gaps, VDD and VSS    one in every gap over the partitions (each
-       alternately                                                      net every 12.288 um), and a pair in two
-                                                                        neighbouring gaps of every four over the
-                                                                        spine and margins
+M7     0.544 um columns in the mesh gaps, VDD and VSS alternately       one at the centre of every gap over the
+                                                                        partitions (each net every 12.288 um), a
+                                                                        pair in two neighbouring gaps of every four
+                                                                        over the spine, and a VDD and a VSS column
+                                                                        side by side in the gap of each margin
 M8     1.6 um horizontal straps, a VDD and VSS pair 2.7 um apart on     whole die
        the 5.4 um pitch
 M9     1.6 um vertical columns at the centres of the mesh gaps, VDD     whole die, one in every gap
@@ -310,8 +338,6 @@ M9     1.6 um vertical columns at the centres of the mesh gaps, VDD     whole di
 ====== ================================================================ ==============================================
 
 The floorplan check holds every partition M6 strap to an M7 crossing of its own net at most two mesh periods apart.
-The routed base build had the earlier grid, with a column in every second gap and 0.288 um M8, and the figures below
-say which grid each comes from.
 
 Bumps
 -----
@@ -325,9 +351,9 @@ We assumed a bump plan of our own, since the chip's plan was not available. ``ma
   its centre.
 - A bump is a 16 um square pad wholly inside the die. It is modelled as 1.6 um squares along every M9 strap of its net
   under the pad, 10 to a strap.
-- The committed map, made on the floorplan of the next build (partition 117.504 x 81.540 um, the grid above), has 30
-  VDD and 42 VSS bumps with 300 and 700 source points, and every pad covers an M9 strap of its own net. On the base
-  grid 21 VSS bumps had to be moved by up to 10.2 um onto a strap.
+- The committed map has 30 VDD and 42 VSS bumps with 300 and 700 source points. Every pad covers an M9 strap of its
+  own net, so no bump is moved. ``make signoff`` makes the map again from the routed top and fails if it differs from
+  the committed one, and in the closing build the two are the same.
 
 The pad size and the grid's origin are ours. The chip's bump plan replaces both, and the top's drop must then be
 measured again with it.
@@ -339,32 +365,32 @@ The specification allows 3% static drop per rail, and since the drops of the two
 1% in the partition, from its M6 pins to its cells, and 2% at the top, from the bumps to the partition pins and the
 spine's cells. The locked limits of the two levels hold exactly these shares.
 
-=============================================== ====== ======= ======= ============================================
-Level and grid                                  Limit  VDD     VSS     Run record
-=============================================== ====== ======= ======= ============================================
-Partition, fed over its M6 pins                 1%     0.67%   0.59%   Partition to GDS and sign-off
-Top, base grid, bumps as pads                   2%     3.60%   2.72%   Top to GDS and sign-off
-Top, a column in every gap, on a copy           2%     1.54%   0.91%   Static IR drop with the bump map
-Sum of the partition and that grid              3%     2.21%   1.50%   Static IR drop with the bump map
-=============================================== ====== ======= ======= ============================================
+======================================= ====== ======== ======== =========================================
+Level                                   Limit  VDD      VSS      Where the drop is largest
+======================================= ====== ======== ======== =========================================
+Partition, fed over its M6 pins         1%     0.666%   0.669%   a clock load cell (VDD), a hold buffer
+                                                                 (VSS)
+Top, fed from the bumps as pads         2%     1.079%   0.454%   an input buffer at the south edge below
+                                                                 the spine's centre (VDD), ``u_slice_5``
+                                                                 (VSS)
+Sum of both levels                      3%     1.745%   1.123%
+======================================= ====== ======== ======== =========================================
 
-The third row is the routed base top with its grid replaced by one with an M7 and M9 column in every mesh gap over the
-whole die and 1.6 um M8. The committed grid differs from it over the spine, where it keeps the M7 columns in pairs, and
-has not yet been routed or measured.
+Both levels' drops are from the sign-off of the closing build, the top's with the committed bump map. Each is static,
+from ideal supplies at the level's own pins or bumps.
 
-The routed base top draws 212.1 mW on the workload at TT, 203.7 mW of it in the partitions (run record Top to GDS and
-sign-off). These figures counted each SRAM at its Liberty power plus the specification's 1.2 mW or 1.8 mW, which the
-limits then added. The limits now count the Liberty power alone, 6.6 mW less in each partition, so the figures above are
-upper bounds. Current density was not judged.
+The routed top draws 159.6 mW on the workload at TT, 151.0 mW of it in the eight partitions. Each partition counts at
+the 18.9 mW of its own sign-off, 14.4 mW of it in its SRAMs. The SRAMs count at their Liberty power (2.42 mW for each
+256x32 and 4.71 mW for the 128x64), above the specification's 1.2 and 1.8 mW, so the power and both drops are
+estimates and upper bounds. Current density was not judged.
 
 Scan
 ====
 
 Every flop except the two with an asynchronous clear in each reset synchronizer is a scan flop of the kit, 23,510 in
 all. The top has 11 chains, one for each bit of ``scan_in`` and ``scan_out``. The chain lengths, clocks and
-polarities below were traced and shifted through the routed base top by ``make top-scan-shift`` (run record Top to GDS
-and sign-off). The record gives the lengths, and the polarities are from the same run's table. A chain that inverts
-shifts out the complement of what it shifted in.
+polarities below were traced and shifted through the routed top of the closing build by ``make top-scan-shift``,
+which passed on every chain. A chain that inverts shifts out the complement of what it shifted in.
 
 ====== ========== ======== ======= ======== ===================================================================
 Chain  Ports      Clock    Flops   Inverts  Order from ``scan_in`` to ``scan_out``
@@ -408,7 +434,9 @@ Hand-off
 ========
 
 ``make handoff`` gathers the hand-off into ``build/handoff`` from the routed databases of both levels, their sign-off
-runs and flat timing. It builds nothing and fails on any missing input.
+runs and flat timing. It builds nothing and fails on any missing input. On the closing build it gathered 48 files in
+5 minutes at 3 threads, and its own checks passed: the pin order, the merged GDS against the partition's GDS and the
+top's database, and all 12 SDC files read back alone.
 
 ============= ==========================================================================================================
 Folder        Holds
@@ -427,7 +455,8 @@ Folder        Holds
 ``MANIFEST.txt`` gives the size, checksum, source, run and commit of every file. The handed-off SDC needs no file of
 ours beside it. The reference arrival of the port budgets is written into each delay as a number, counted from the
 ideal clock edge, so each file holds at its own corner only. At SS, for example, the ``slice_`` inputs' 470 ps becomes
-963.3 ps in the base build's hand-off. The sign-off extracts one RC corner, so its three SPEF files are the same.
+982.1 ps and their minimum of 0 becomes 452.3 ps in the closing build's hand-off. The sign-off extracts one RC corner,
+so its three SPEF files are the same.
 
 No abstract of ``lpf_top`` itself is handed over. Its outline, ports and the stripes left to the mesh are given in
 these notes and in its GDS.
@@ -438,15 +467,20 @@ Open items
 This list follows the open items of the README and ``signoff/pending``, and must be brought up to date with each
 build.
 
-- Static IR drop at the top with the bump map is 3.60% (VDD) and 2.72% (VSS) against its 2% share, on the base grid.
-  A grid with a column in every gap gave 1.54% and 0.91% on a copy of the routed top. The committed grid, which keeps
-  pairs over the spine, has not yet been routed or measured.
-- The partition's utilization is 55.4% after routing against 53%. The next build sizes the outline for 53% after
-  routing.
-- Hold at FF at the completion port has 0.5 ps in the top's sign-off, and the flat worst hold at FF is 1.6 ps at a
-  ``slice_`` port. Both are below the 10 ps that the plan's hold margin now asks for.
-- The spine is about twice its planned 15,000 cells. Its logic is placed beside rows 0 to 2, without the region at
-  the bottom of the spine that the plan first asked for.
-- The bump plan is ours. The SRAMs have no layout, and their timing and power are estimates.
+- Flat timing across both levels holds at FF with 4.8 ps in functional mode and 5.3 ps in scan shift, against the
+  10 ps that the plan's hold margin asks for. The closest paths run from ``slice_data`` inputs into the first register
+  stage of row 2's partitions (``slice_data[317]`` into ``u_train.s1_data[61]`` of ``u_slice_4``), the row whose
+  partitions are clocked latest. Both levels' sign-off passes, and the top's reads the same path at 12.7 ps through
+  the partition's Liberty view. No fix has been built.
+- The post-route ECO stage found nothing to repair at either level of the closing build (hold 14.9 ps in the
+  partition and 13.0 ps at the top at FF, against its 12 ps threshold), so its repair and routing have not been seen
+  to finish on a full database. On copies of the first routed build they were stopped before the end (run record
+  Closure trials ahead of the closing build).
+- The 24 M7 tracks of the mesh pattern at the east edge (x from 288.752 um) are not blocked in our database. None of
+  our M7 lies in them in the closing build.
+- The spine is 31,636 cells, about twice its planned 15,000, and is placed without the region at the bottom of the
+  spine that the plan first asked for.
+- The bump plan is ours. The SRAMs have no layout, their timing and power are estimates, and the power and IR drop
+  figures are upper bounds.
 
 .. include:: pin_order.rst
