@@ -131,6 +131,10 @@ Not run or not seen
 - The top's sign-off under the release bars: started after the recorded run (about 45 minutes at 12 threads) and not seen to end.
 - The ECO's repair and routing did not run, since neither level missed its margin.
 - Flat timing at TT was not run.
+- ``make handoff`` ran by hand on the closing build (305 s, 48 files, its own checks passing); its manifest is in
+  runs/handoff_manifest.txt. The manifest's commit column names the gathering checkout, d061363 with the regenerated
+  tables, the record and the pending list changed in its working tree.
+- The cluster mesh's 48th stripe at the east edge of the wider die is not reserved (README, Closed and open).
 
 CI
 --

@@ -76,6 +76,9 @@ Open:
   13.0 ps at FF against its 12 ps threshold). Its repair and routing have not been seen to finish: on copies of the
   first build the routing started from as many violations as a fresh route and was stopped after an hour
   (runs/closure_trials.rst).
+- On the 290.304 um die the cluster mesh's pattern reaches a 48th M7 stripe at the east edge (24 of its 32 tracks
+  inside the die), which the floorplan reserves only as 47 stripes; the check's 1-point tolerance on the blocked share
+  hides it (33.2%). No M7 wire of ours lies there in the closing build, but nothing keeps the router out.
 - The spine is 31,636 cells against the plan's first estimate of 15,000, placed unfenced; the plan gives its units and
   the reasons.
 - SRAM power, and so the IR drop, rests on the kit's typical-only abstract views; the SRAMs count at their Liberty
