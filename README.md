@@ -69,9 +69,10 @@ Open:
 - Flat timing across both levels misses the plan's 10 ps hold target at FF: 4.8 ps in functional mode and 5.3 ps in
   scan shift, on `slice_data` inputs that the top takes at the die's edge and the partitions capture (for example
   `slice_data[317]` into `u_slice_4`). The top's input budget counts from the spine's mean register arrival, while
-  these registers are clocked later in the partition. The top's sign-off reads the same path at +12.7 ps through the partition's Liberty view, and neither level's repair sees the path whole. Sign-off passes
-  at both levels. A hold margin on the partition's `obs_` inputs, or a repair of the top against flat timing, is the
-  fix; neither has been built.
+  these registers are clocked later in the partition. The top's sign-off reads the same path at +12.7 ps through the
+  partition's Liberty view, and neither level's repair sees the path whole. Sign-off passes at both levels. A hold
+  margin on the partition's `obs_` inputs, or a repair of the top against flat timing, is the fix; neither has been
+  built. The row `flat-hold` in `signoff/pending` carries the figure.
 - The post-route ECO stage ran on both levels of the closing build and found nothing to repair (hold 14.9 ps and
   13.0 ps at FF against its 12 ps threshold). Its repair and routing have not been seen to finish: on copies of the
   first build the routing started from as many violations as a fresh route and was stopped after an hour
