@@ -478,7 +478,6 @@ build.
   Closure trials ahead of the closing build).
 - The 24 M7 tracks of the mesh pattern at the east edge (x from 288.752 um) are not blocked in our database. None of
   our M7 lies in them in the closing build.
-- The top's sign-off under the release bars has not been seen to end. The partition's passes them.
 - The spine is 31,636 cells, about twice its planned 15,000, and is placed without the region at the bottom of the
   spine that the plan first asked for.
 - The bump plan is ours. The SRAMs have no layout, their timing and power are estimates, and the power and IR drop

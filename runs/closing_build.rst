@@ -75,6 +75,10 @@ Top lpf_top
 
 .. image:: closing_top.png
 
+Under the release bars, ``signoff run -j 12 signoff/lpf_top.toml --release`` on the same build then read::
+
+   SIGNOFF PASS lpf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The first sign-off of this top, at 8 threads, was stopped after 16 minutes: its ``ir`` check passed both rails but
 failed the two pending rows of the IR drop, which nothing failed under any more ("remove the row"). The rows were
 removed and the run repeated.
@@ -128,9 +132,10 @@ budget tables (doc/port_budgets.rst, ``make port-budgets``) show the same figure
 Not run or not seen
 -------------------
 
-- The top's sign-off under the release bars: started after the recorded run (about 45 minutes at 12 threads) and not seen to end.
 - The ECO's repair and routing did not run, since neither level missed its margin.
 - Flat timing at TT was not run.
+- The recorded and release runs of both levels read an empty pending list. The row ``flat-hold``, our own check's miss,
+  was added to it afterwards; the sign-off command matches no check to it.
 - ``make handoff`` ran by hand on the closing build (305 s, 48 files, its own checks passing); its manifest is in
   runs/handoff_manifest.txt. The manifest's commit column names the gathering checkout, d061363 with the regenerated
   tables, the record and the pending list changed in its working tree.

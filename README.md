@@ -21,7 +21,7 @@ The commits after it change only documents, run records, generated tables, the s
 | Level | Sign-off | Release bars |
 | --- | --- | --- |
 | `lpf_slice` | `SIGNOFF PASS lpf_slice`, 27 passed, recorded | `SIGNOFF PASS lpf_slice`, 29 passed |
-| `lpf_top` | `SIGNOFF PASS lpf_top`, 29 passed, recorded | not finished: the run under the release bars was started after the recorded run and had not ended when this release was written |
+| `lpf_top` | `SIGNOFF PASS lpf_top`, 29 passed, recorded | `SIGNOFF PASS lpf_top`, 30 passed |
 
 Both levels are signed off. Open items are listed under Closed and open below; none of them is a sign-off check.
 
@@ -84,8 +84,6 @@ Open:
   the reasons.
 - SRAM power, and so the IR drop, rests on the kit's typical-only abstract views; the SRAMs count at their Liberty
   power (2.42 and 4.71 mW), above the specification's 1.2 and 1.8 mW, so the drop is an upper bound.
-- The top's sign-off under the release bars (`signoff run signoff/lpf_top.toml --release`) has not been seen to
-  end; it needs about 45 minutes after the recorded run.
 The mutation survivors left are listed with their reasons in runs/mutants.rst.
 
 ## Use
