@@ -2,7 +2,7 @@ THREADS ?= 8
 SIGNOFF  = signoff run -j $(THREADS)
 
 .PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map signoff slice-build slice-signoff \
-	slice-checks slice-floorplan-final slice-vt-final slice-scan-final top-build top-bumps-final top-signoff top-checks \
+	slice-checks slice-floorplan-final slice-vt-final slice-scan-final slice-views-bad top-build top-bumps-final top-signoff top-checks \
 	top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final handoff ci clean
 
 # FUNCTION
@@ -179,7 +179,10 @@ slice-build:
 slice-signoff: slice-build
 	signoff run -j $(SLICE_SIGNOFF_THREADS) signoff/lpf_slice.toml --record
 
-slice-checks: slice-floorplan-final slice-vt-final slice-scan-final
+slice-checks: slice-floorplan-final slice-vt-final slice-scan-final slice-views-bad
+
+slice-views-bad: slice-build
+	$(MAKE) -j1 -C flow slice-views-bad THREADS=$(SLICE_SIGNOFF_THREADS)
 
 slice-floorplan-final: slice-build
 	$(MAKE) -j1 -C flow slice-floorplan-check SLICE_STAGE=6_final

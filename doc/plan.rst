@@ -310,7 +310,22 @@ losses come between the flow's repair and those figures:
 
 The flow therefore repairs hold after the tree and at global route with a margin of 20 ps in the partition, which
 its first build's loss of 4.6 ps would leave at about 15 ps, enough for the target and the flat loss, and of 30 ps at
-the top, which its loss of 14.5 ps would leave at about 15 ps. A post-route ECO stage then reads timing on the
+the top, which its loss of 14.5 ps would leave at about 15 ps.
+
+The closing build of release 1.0 (commit d061363) met both levels' sign-off but left 4.8 ps of hold at FF in flat
+timing, on ``slice_data`` inputs from the die edge into the partitions' ``obs_`` pins, and that build's figures give
+two further losses at the partitions' boundary:
+
+- The partition's timing view carried no on-chip variation in its input checks: ``write_timing_model`` leaves out the
+  SDC's derates, so the hold constraint at ``obs_data[61]`` read 72.9 ps where the derated paths inside the partition
+  give 82.1 ps. The view script now writes each input's setup and hold constraint again from the derated paths, after
+  checking that the same rule without derates gives the written figures to within 0.01 ps.
+- The H-tree is balanced on estimated wires. Routed, its branches reached the partitions' clock pins 4 to 17 ps later
+  at FF than at global route, row by row, and the spine's tree 7.5 ps earlier, so hold at ``obs_data[61]`` of row 2
+  fell from 37.2 ps to 13.0 ps: a loss of 24.2 ps. The flow's SDC therefore times the paths into the partitions with
+  20 ps of hold uncertainty at their clock pins, 12 ps above the project's 8 ps, so that the top's 30 ps margin is 42
+  ps there: after a loss of 24.2 ps about 18 ps remain, against 10 ps for the target. Sign-off and the hand-off SDC
+  keep 8 ps. A post-route ECO stage then reads timing on the
 extracted routed database, each corner with its own parasitics, and repairs and routes again where hold is below 12 ps
 at either level. On the first build the ECO's reading of hold at FF was within 2 ps of sign-off's, so 12 ps covers the
 target and that residual. The ECO's detailed route rebuilds the whole block's routing, which costs as much as the

@@ -48,6 +48,17 @@ slice-views:
 		SLICE_VIEWS=$(abspath $(SLICE_WORK)/views/$(FLOW_VARIANT)) \
 		SLICE_VIEW_ODB=$(abspath $(SLICE_RESULTS)/6_final.odb) SLICE_VIEW_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef)
 
+# view_derate must refuse a view whose input constraints its rule does not give: the fast view with one hold
+# constraint raised by 1 ps
+.PHONY: slice-views-bad
+slice-views-bad:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
+		DESIGN_CONFIG=lpf_slice/config.mk WORK_HOME=$(SLICE_WORK)/views FLOW_VARIANT=$(FLOW_VARIANT) \
+		NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/../tests/cases/view_derate_bad.tcl RUN_LOG_NAME_STEM=view_derate_bad \
+		SLICE_ODB=$(abspath $(SLICE_RESULTS)/6_final.odb) SLICE_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) \
+		SLICE_SDC=$(abspath ../constraints/lpf_slice.sdc) LPF_TOP_DIR=$(CURDIR)/lpf_top \
+		CASE_DIR=$(abspath $(SLICE_WORK)/cases)
+
 # Placed timing at SS, beside the flow's own estimate from its metrics
 SLICE_STAGE ?= 3_3_place_gp
 slice-timing:
@@ -238,8 +249,9 @@ top-floorplan-check: ../$(TOP_EARLY_RESULTS)/lpf_top.v
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_CHECK_VARIANT) SLICE_VIEWS=$(TOP_CHECK_VIEWS) do-1_synth do-floorplan
 	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS=lpf_top/config.mk $(CHECK_TOP_FLOORPLAN)
 
-# Three inputs that must fail: a copy of the database with a right-column partition in R0, settings without the M7
-# mesh stripes, and settings with a 44 um spine, which give a wider die than the plan's
+# Four inputs that must fail: a copy of the database with a right-column partition in R0, a copy without the M7 stripe
+# that the east edge cuts, settings without the M7 mesh stripes, and settings with a 44 um spine, which give a wider die
+# than the plan's
 top-floorplan-check-bad:
 	mkdir -p $(TOP_WORK)/cases
 	CASE_ODB=$(TOP_CHECK_ODB) CASE_OUT=$(TOP_WORK)/cases/slice_r0.odb \
@@ -247,6 +259,11 @@ top-floorplan-check-bad:
 	CHECK_ODB=$(TOP_WORK)/cases/slice_r0.odb CHECK_SETTINGS=lpf_top/config.mk \
 		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/slice_r0.log; test $$? -eq 1
 	grep -E "u_slice_3 .* R0 +MISS" $(TOP_WORK)/cases/slice_r0.log
+	CASE_ODB=$(TOP_CHECK_ODB) CASE_OUT=$(TOP_WORK)/cases/no_east_stripe.odb \
+		openroad -no_init -no_splash -exit ../tests/cases/lpf_top_no_east_stripe.tcl
+	CHECK_ODB=$(TOP_WORK)/cases/no_east_stripe.odb CHECK_SETTINGS=lpf_top/config.mk \
+		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/no_east_stripe.log; test $$? -eq 1
+	grep -E "M7 stripes evenly spaced.* MISS" $(TOP_WORK)/cases/no_east_stripe.log
 	CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SETTINGS="lpf_top/config.mk ../tests/cases/lpf_top_no_mesh.mk" \
 		$(CHECK_TOP_FLOORPLAN) > $(TOP_WORK)/cases/no_mesh.log; test $$? -eq 1
 	grep -E "Mesh setting.* MISS" $(TOP_WORK)/cases/no_mesh.log

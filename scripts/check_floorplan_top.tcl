@@ -288,19 +288,26 @@ set measured [format "%d of %d, %.1f%%" $blocked [llength $tracks] [expr {100 * 
 result "A third of the M7 tracks blocked (within 1 point)" $measured \
   [expr {abs($share - 1.0 / 3) <= 0.01}]
 
-# Even spacing: one stripe width and one period in tracks, and no gap at either die edge longer than a period
+# Even spacing: one stripe width and one period in tracks, from a first stripe that starts within a period of the west
+# edge to a last one beyond which the pattern starts no other stripe inside the die. A last stripe that the east edge
+# cuts is held to the tracks that remain; every other stripe has the full width.
 set periods {}
 for {set index 1} {$index < [llength $firsts]} {incr index} {
   lappend periods [expr {[lindex $firsts $index] - [lindex $firsts [expr {$index - 1}]]}]
 }
-set widths_used [lsort -integer -unique $widths]
+set widths_used [lsort -integer -unique [lrange $widths 0 end-1]]
 set periods_used [lsort -integer -unique $periods]
-set even [expr {[llength $stripes] > 2 && [llength $widths_used] == 1 && [llength $periods_used] == 1}]
+set even [expr {[llength $stripes] > 2 && [llength $widths_used] == 1 && [llength $periods_used] == 1
+  && [lindex $widths_used 0] == $mesh_tracks}]
 if {$even} {
   set period [lindex $periods 0]
-  set east_gap [expr {[llength $tracks] - [lindex $firsts end] - [lindex $widths end]}]
-  set even [expr {[lindex $firsts 0] < $period && $east_gap < $period}]
-  set spacing "[llength $stripes] stripes, [lindex $widths 0] of every $period tracks"
+  set last_first [lindex $firsts end]
+  set last_width [lindex $widths end]
+  set east_tracks [expr {[llength $tracks] - $last_first}]
+  set even [expr {[lindex $firsts 0] < $period && $last_first + $period >= [llength $tracks]
+    && $last_width == min($mesh_tracks, $east_tracks)}]
+  set spacing "[llength $stripes] stripes, [lindex $widths 0] of every $period tracks, the last $last_width of\
+    $east_tracks tracks to the east edge"
 } else {
   set spacing "widths $widths_used, periods $periods_used tracks"
 }

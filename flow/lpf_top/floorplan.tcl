@@ -77,9 +77,11 @@ set m7 [$tech findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 set m7_x [$m7_grid getGridX]
 set m7_pitch [expr { [lindex $m7_x 1] - [lindex $m7_x 0] }]
-for { set i 0 } { $i + $::env(MESH_TRACKS) <= [llength $m7_x] } { incr i $::env(MESH_PERIOD) } {
+# The pattern runs on from the west edge: a stripe that the east edge cuts is reserved as far as the die reaches.
+for { set i 0 } { $i < [llength $m7_x] } { incr i $::env(MESH_PERIOD) } {
+  set last [expr { min($i + $::env(MESH_TRACKS), [llength $m7_x]) - 1 }]
   set x1 [expr { max([$die xMin], [lindex $m7_x $i] - $m7_pitch / 2) }]
-  set x2 [expr { [lindex $m7_x [expr { $i + $::env(MESH_TRACKS) - 1 }]] + $m7_pitch / 2 }]
+  set x2 [expr { min([$die xMax], [lindex $m7_x $last] + $m7_pitch / 2) }]
   odb::dbObstruction_create $block $m7 $x1 [$die yMin] $x2 [$die yMax]
 }
 
