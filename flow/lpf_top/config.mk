@@ -89,6 +89,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FILLCELL_TCL = $(LPF_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 12
+# The flow's 12 ps of extra hold uncertainty at the partitions' clock pins stands for the H-tree's change from global
+# route to routed wires; the ECO reads the routed tree's parasitics, so it times those pins with the SDC's 8 ps
+export ECO_CONSTRAINTS_TCL = $(LPF_DESIGN)/eco_constraints.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LPF_DESIGN)/layer_rc.tcl

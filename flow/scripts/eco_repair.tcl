@@ -5,6 +5,11 @@
 # resized cells legalised, their nets routed again and the fillers placed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+# A design may change the flow's constraints for the ECO, where a margin that the flow set for unrouted wires has no
+# more reason on the extracted routed database
+if { [info exists ::env(ECO_CONSTRAINTS_TCL)] && $::env(ECO_CONSTRAINTS_TCL) ne "" } {
+  source $::env(ECO_CONSTRAINTS_TCL)
+}
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
