@@ -325,11 +325,16 @@ two further losses at the partitions' boundary:
   fell from 37.2 ps to 13.0 ps: a loss of 24.2 ps. The flow's SDC therefore times the paths into the partitions with
   20 ps of hold uncertainty at their clock pins, 12 ps above the project's 8 ps, so that the top's 30 ps margin is 42
   ps there: after a loss of 24.2 ps about 18 ps remain, against 10 ps for the target. Sign-off and the hand-off SDC
-  keep 8 ps. A post-route ECO stage then reads timing on the
-extracted routed database, each corner with its own parasitics, and repairs and routes again where hold is below 12 ps
-at either level. On the first build the ECO's reading of hold at FF was within 2 ps of sign-off's, so 12 ps covers the
-target and that residual. The ECO's detailed route rebuilds the whole block's routing, which costs as much as the
-first detailed route, so the margins before routing are set to leave it nothing to do.
+  keep 8 ps.
+
+A post-route ECO stage then reads timing on the extracted routed database, each corner with its own parasitics, and
+repairs and routes again where hold is below 12 ps at either level. At the top it removes the flow's extra 12 ps at the
+partitions' clock pins, since the routed tree that the extra stands for is then extracted, and times every endpoint with
+the project's 8 ps as sign-off does. On the first build the ECO's reading of hold at FF was within 2 ps of sign-off's,
+so 12 ps covers the target and that residual. The ECO's detailed route keeps the wires of the nets that the repair did
+not touch: on a copy of the routed partition, 24 hold buffers raised hold at FF from 14.9 to 19.9 ps, and 240 of 24,608
+nets were routed again (runs/closure_trials.rst). It still passes over the whole block once, so the margins before
+routing are set to leave it nothing to do.
 
 Reset
 -----

@@ -128,10 +128,13 @@ foreach net [$block getNets] {
 utl::report "ECO: [llength $changed_insts] new or resized cells, [dict size $moved] cells placed anew, $rerouted nets to route again"
 
 # GLOBAL ROUTE
-# New cells get pin access points before their nets are routed, as in the flow's global route. The routed partition
-# leaves congested spots that the incremental global route reports again, though the nets there are unchanged.
+# New cells get pin access points before their nets are routed, as in the flow's global route. The repair ran inside
+# the incremental global route that global_route -start_incremental opened, and its new nets came out of it with
+# guides. That incremental route is not closed with -end_incremental: with it, the detailed route started from as many
+# violations as a fresh route and rebuilt the block's routing, clock wires included, which took back the repair's gain
+# on the top; without it, on a copy of the routed partition, the wires of 99% of the nets stayed as they were and the
+# repair's gain held (runs/closure_trials.rst, Incremental routing in the ECO).
 pin_access
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # ROUTING
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
