@@ -175,6 +175,20 @@ Extracted again in sessions of their own, the repaired partition read::
    fast setup 155.6 ps, hold 19.9 ps
 
 so the repair's gain at FF (14.9 to 19.9 ps against its 20 ps margin) held through routing, and setup did not move.
-The stage now routes this way (``flow/scripts/eco_repair.tcl``). It has not been tried on the top, where neither
-closing build left it anything to repair. Its detailed route still passes over the whole block once, so the margins
-before routing still aim to leave it nothing to do.
+The same trial on a copy of the routed top of that build, also at 4 threads with a 20 ps hold margin and the top's
+ECO constraints (the project's 8 ps at the partitions' clock pins)::
+
+   ECO before repair: slow setup 44.8 ps, hold 31.3 ps
+   ECO before repair: fast setup 366.5 ps, hold 16.2 ps
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   ECO: 2 new or resized cells, 2 cells placed anew, 4 nets to route again
+
+Its detailed route went from 36 violations at its first iteration (10,563 in the top's own route) to none at its
+fourth, in a session of 34 minutes. Of the 39,806 nets, 39,790 kept every wire point, 16 changed (among them
+``clknet_spine``, the net from the H-tree's fifth branch to the spine's tree) and 2 were new. Extracted again, the top
+read setup 44.8 ps at SS and hold 42.2 ps at SS and 22.6 ps at FF (from 16.2 ps).
+
+The stage now routes this way (``flow/scripts/eco_repair.tcl``). Its detailed route still passes over the whole block
+once (about half an hour at 4 threads at either level), so the margins before routing still aim to leave it nothing
+to do.

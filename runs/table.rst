@@ -157,3 +157,53 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 4,669
      - closing_build.rst
+   * - ECO on a copy of the release 1.0 top with the derated views
+     - lpf_top
+     - ECO, repaired and routed in full
+     - 0 (+40.4)
+     - 0
+     - +3.8 before, +2.5 after
+     - not read
+     - 0
+     - 64 buffers added
+     - closure_trials.rst
+   * - Closing build of commit b7b3b6a, cut off by a shutdown
+     - both
+     - top's ECO routing
+     - 0 (+44.8, top)
+     - 0
+     - +11.2 (top, flow SDC)
+     - 0
+     - 0 (top, before the ECO)
+     - not kept
+     - closure_trials.rst
+   * - ECO with incremental routing on copies of the closing build of commit 8df9b9b
+     - both
+     - ECO, repaired and routed
+     - 0 (+21.8 partition, +44.8 top)
+     - 0
+     - +19.9 (partition), +22.6 (top)
+     - not read
+     - 0
+     - 24 and 2 buffers added
+     - closure_trials.rst
+   * - Closing build, partition (commit 8df9b9b)
+     - lpf_slice
+     - GDS, SIGNOFF PASS
+     - 0 (+21.8)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,205
+     - closing_build_2.rst
+   * - Closing build, top (commit 8df9b9b)
+     - lpf_top
+     - GDS, SIGNOFF PASS
+     - 0 (+44.8)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 4,766
+     - closing_build_2.rst

@@ -132,8 +132,8 @@ utl::report "ECO: [llength $changed_insts] new or resized cells, [dict size $mov
 # the incremental global route that global_route -start_incremental opened, and its new nets came out of it with
 # guides. That incremental route is not closed with -end_incremental: with it, the detailed route started from as many
 # violations as a fresh route and rebuilt the block's routing, clock wires included, which took back the repair's gain
-# on the top; without it, on a copy of the routed partition, the wires of 99% of the nets stayed as they were and the
-# repair's gain held (runs/closure_trials.rst, Incremental routing in the ECO).
+# on the top; without it, on copies of the routed partition and top, the wires of 99% of the nets stayed as they were
+# and the repair's gain held (runs/closure_trials.rst, Incremental routing in the ECO).
 pin_access
 
 # ROUTING
