@@ -12,21 +12,20 @@ and M9 carry the supply.
 These notes give what the chip needs to place, connect, clock, reset, power and test the block. What is seen at the
 ports and in the configuration registers is specified in the Longboat-PF interface note, and the sizes, budgets and
 clock tree are derived in the Longboat-PF implementation plan. Figures below come from the closing build, which built
-both levels from RTL to GDS in a clean checkout of commit d061363 (run record Closing build of both levels), unless a
-line says otherwise. Its sign-off reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``. Flat timing across
-both levels closes at SS, and at FF it holds with 4.8 ps on ``slice_`` inputs, short of the plan's 10 ps target (see
-Open items).
+both levels from RTL to GDS in a clean checkout of commit 8df9b9b (run record Closing build of commit 8df9b9b), unless a
+line says otherwise. Its sign-off reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, and flat timing across
+both levels closes at SS and FF in both modes, with at least 14.9 ps of hold at FF.
 
 Outline
 =======
 
 The die is 290.304 x 345.600 um (100,329 um2 against the specification's ceiling of 101,600 um2, run record Closing
-build of both levels). From west to east it holds a 6.912 um margin for the ``slice_`` port buffers, the left column of
+build of commit 8df9b9b). From west to east it holds a 6.912 um margin for the ``slice_`` port buffers, the left column of
 partitions in R0, the 41.472 um spine, the right column in MY and a second 6.912 um margin. Column edges lie on a
 1.728 um grid, a whole number of sites and of every track pitch from M1 to M7.
 
-The partition is 117.504 x 81.540 um (9,581 um2 against its ceiling of 9,700 um2, run record Closing build of both
-levels). The four rows repeat at a pitch of 86.4 um from the south edge, so the plain channels between them are
+The partition is 117.504 x 81.540 um (9,581 um2 against its ceiling of 9,700 um2, run record Closing build of
+commit 8df9b9b). The four rows repeat at a pitch of 86.4 um from the south edge, so the plain channels between them are
 4.86 um wide and hold wires only. Row 0 is at the top. Slice ``2r`` sits left and slice ``2r+1`` right in row ``r``,
 and each partition's spine-side pins face the spine. The placements of the eight instances are listed with the pin
 order at the end of these notes.
@@ -130,35 +129,37 @@ scan ports included, has 3,000 ps of external delay in and out. Chains 0 to 9 ar
 Slack at the ports
 ------------------
 
-The worst slack of each group across both levels follows. The slacks were read for these notes in the flat timing
-session (``scripts/flat_timing.tcl``) on the routed databases and extracted parasitics of the closing build at commit
-d061363, grouped by port. No run record keeps them per group. Setup is at SS and hold at SS and FF, in functional mode.
+The worst slack of each group across both levels follows. The slacks were read for these notes in sessions that load
+the routed databases and extracted parasitics as the flat timing session (``scripts/flat_timing.tcl``) does, on the
+closing build of commit 8df9b9b, grouped by port. No run record keeps them per group. Setup is at SS and hold at SS
+and FF, in functional mode.
 
 ================================= =========== ========= ========= ======================================================
 Ports                             Setup, SS   Hold, SS  Hold, FF  Worst hold at FF
 ================================= =========== ========= ========= ======================================================
-``slice_valid``, ``slice_data``   +404.0 ps   +43.2 ps  +4.8 ps   ``slice_data[317]`` to ``u_slice_4`` stage 1
-``cpl_valid``, ``cpl_pid``        +363.8 ps   +38.2 ps  +23.7 ps  ``cpl_pid[2]`` to the in-flight counts
-``req_ready``                     +162.4 ps   +56.0 ps  +26.7 ps  ``req_ready[0]`` to the request port
-``req_valid``, ``req_data``       +329.6 ps   +115.4 ps +50.8 ps  ``req_data[36]``
-``ring_in_valid``,                +2,688.1 ps +56.8 ps  +30.3 ps  ``ring_in_valid`` to the ring node
+``slice_valid``, ``slice_data``   +350.1 ps   +87.7 ps  +29.0 ps  ``slice_data[307]`` to ``u_slice_4`` stage 1
+``cpl_valid``, ``cpl_pid``        +310.5 ps   +44.3 ps  +25.0 ps  ``cpl_pid[4]`` to the in-flight counts
+``req_ready``                     +157.2 ps   +59.8 ps  +31.6 ps  ``req_ready[0]`` to the request port
+``req_valid``, ``req_data``       +347.9 ps   +96.8 ps  +42.0 ps  ``req_data[31]``
+``ring_in_valid``,                +2,691.7 ps +41.0 ps  +22.1 ps  ``ring_in_data[2]`` to the ring node
 ``ring_in_data``
-``ring_id``                       +2,289.3 ps +173.3 ps +87.2 ps  ``ring_id[2]`` to the read reply
-``ring_out_valid``,               +2,745.4 ps +113.4 ps +61.2 ps  ``ring_out_data[7]``
+``ring_id``                       +2,374.1 ps +195.1 ps +106.0 ps ``ring_id[3]`` to the read reply
+``ring_out_valid``,               +2,721.3 ps +116.4 ps +61.6 ps  ``ring_out_data[7]``
 ``ring_out_data``
 ================================= =========== ========= ========= ======================================================
 
-The ``slice_`` inputs hold at FF with less than the 10 ps that the plan's hold margin asks for across both levels. The
-five closest paths enter row 2 (``u_slice_4`` and ``u_slice_5``) on bits 49, 61 and 62 of their slice's access and end
-at the partition's first register stage.
+Every group holds at FF with more than the 10 ps that the plan's hold margin asks for across both levels. The
+``slice_`` inputs' closest paths enter row 2 (``u_slice_4``), the row whose partitions are clocked latest, and end at
+the partition's first register stage.
 
-In shift mode the same paths hold with 5.3 ps at FF. The scan inputs have +6,310.5 ps of setup at SS and +26.1 ps of
-hold at FF (``scan_in[10]``), and the scan outputs +6,718.8 ps and +57.5 ps (``scan_out[8]``).
+In shift mode the ``slice_`` inputs hold with 27.6 ps at FF. The scan inputs have +6,239.1 ps of setup at SS and
++18.2 ps of hold at FF (``scan_in[10]``), and the scan outputs +6,708.6 ps and +46.9 ps (``scan_out[8]``).
 
-The top's own sign-off times the partitions through their Liberty views and takes the mean arrival over the spine's
-registers alone. It passes in both modes at every corner, with setup +37.2 ps at SS and hold +43.9 ps at SS and
-+12.7 ps at FF. Its closest hold is the same input, ``slice_data[317]`` into ``u_slice_4``, read 7.9 ps looser than
-the flat session reads it.
+The top's own sign-off times the partitions through their Liberty views, whose input checks carry the partition's
+derates, and takes the mean arrival over the spine's registers alone. It passes in both modes at every corner, with
+setup +44.8 ps at SS and hold +30.4 ps at SS and +12.1 ps at FF. Its closest hold at FF is ``cpl_pid[4]`` into the
+in-flight counts, which the flat session reads at 25.0 ps, since there the input delay counts from the mean arrival
+over the registers of both levels, which the partitions' later registers raise.
 
 Clocks
 ======
@@ -178,25 +179,25 @@ so that registers on both sides of every partition port stay within 100 ps throu
 on the north edge and has a tree of its own over its 593 registers, which lie from 115 um to 297 um above the south
 edge.
 
-The arrivals below were read for these notes at SS and FF in the flat timing session on the routed databases and
-extracted parasitics of the closing build, as for the port slack. A partition's pin is taken at the first cell input
-on its ``clk`` net, and its registers include the SRAMs' clock pins. The port-register skew is that of
-``make flat-timing`` on the same build.
+The arrivals below were read for these notes at SS and FF in the same sessions on the closing build, as for the port
+slack. A partition's pin is taken at the first cell input on its ``clk`` net, and its registers include the SRAMs'
+clock pins. The port-register skew is that of ``make flat-timing`` on the same build.
 
 =================================================== ==================== ====================
 Clock arrival                                       SS                   FF
 =================================================== ==================== ====================
-Partition ``clk`` pins                              273.1 to 289.2 ps    174.3 to 187.0 ps
-Partition registers behind their pin                185.3 to 220.2 ps    110.1 to 132.3 ps
-Partition registers                                 458.4 to 509.4 ps    284.4 to 319.3 ps
-Spine registers on ``clk``                          473.2 to 494.5 ps    287.2 to 301.9 ps
-Spine registers on ``ring_clk``                     203.0 to 216.7 ps    118.8 to 132.1 ps
-Port-register skew per row, flat across both levels 17.7 to 29.4 ps      12.6 to 26.7 ps
+Partition ``clk`` pins                              272.0 to 292.4 ps    171.0 to 187.7 ps
+Partition registers behind their pin                185.3 to 220.3 ps    110.1 to 132.3 ps
+Partition registers                                 457.3 to 512.7 ps    281.1 to 320.0 ps
+Spine registers on ``clk``                          444.2 to 473.0 ps    268.5 to 290.2 ps
+Spine registers on ``ring_clk``                     194.2 to 214.0 ps    117.0 to 133.2 ps
+Port-register skew per row, flat across both levels 24.9 to 53.6 ps      25.9 to 47.6 ps
 =================================================== ==================== ====================
 
-The H-tree's taps differ by row after routing. Row 0 is the earliest and row 2 the latest, about 16 ps later at SS
-and 13 ps at FF, and the two pins of a row lie within 1 ps of each other. The flow's clock tree stage, on estimated
-wires, had put all eight pins within 286.1 to 286.4 ps at SS.
+The H-tree's taps differ by row after routing. Row 0 is the earliest and row 2 the latest, about 20 ps later at SS
+and 17 ps at FF, and the two pins of a row lie within 1 ps of each other. The flow's clock tree stage, on estimated
+wires, had put all eight pins within 286.3 to 286.5 ps at SS. The skew at the partitions' ports is largest in row 2,
+where the partition's registers are latest against the spine's.
 
 The mean arrival at our registers is the moment from which every port budget counts. The top's sign-off in the
 closing build measures it as follows.
@@ -204,11 +205,11 @@ closing build measures it as follows.
 ========== ========= ========= ========= ===================================================
 Clock      SS        TT        FF        Skew at the top's port registers, SS
 ========== ========= ========= ========= ===================================================
-clk        482.2 ps  361.5 ps  293.1 ps  9.0 ps over 116 port registers
-ring_clk   209.0 ps  155.3 ps  125.7 ps  7.6 ps over 224 port registers
+clk        459.6 ps  344.4 ps  279.7 ps  11.3 ps over 116 port registers
+ring_clk   205.8 ps  153.9 ps  125.2 ps  11.3 ps over 224 port registers
 ========== ========= ========= ========= ===================================================
 
-These figures are from the report of that sign-off run. The clock slew is 31.9 ps at TT against 60 ps. Clock gates
+These figures are from the report of that sign-off run. The clock slew is 35.4 ps at TT against 60 ps. Clock gates
 are the kit's integrated gating cell behind a wrapper, and ``scan_en`` opens all of them.
 
 Resets
@@ -294,7 +295,7 @@ M9                none                                                  supply o
 ================= ===================================================== ===============================================
 
 Over the partitions the top routes on M7 alone, since the partition's abstract covers M1 to M6. The routed top uses
-little M7 for signals (1,092.4 um of 231,716 um of wire, sign-off of the closing build).
+little M7 for signals (1,185.6 um of 231,844 um of wire, sign-off of the closing build).
 
 The chip's cluster mesh passes over the die on M7. The M7 tracks are 0.064 um apart, the first at x = 0.016 um, and in
 every 96 tracks the first 32 belong to the mesh. Stripe i therefore covers x = 6.144 i - 0.016 um to 6.144 i + 2.032 um
@@ -302,10 +303,9 @@ over the full die height, the first one cut at the west edge. They are routing o
 of our wires or straps lies in them. The 4.096 um gap between two stripes is ours, and its centre lies at
 x = 6.144 i + 4.080 um.
 
-Our database blocks 47 stripes (i = 0 to 46, 1,504 of the 4,536 tracks). On the 290.304 um die the pattern puts the
-start of a 48th stripe at the east edge, from x = 288.752 um on (24 tracks), and that piece is not blocked. None of
-our M7 lies there in the closing build, since the easternmost M7 wire is centred at x = 287.120 um, but nothing keeps
-the router out of it.
+Our database blocks 48 stripes (i = 0 to 47, 1,528 of the 4,536 tracks, 33.7%). On the 290.304 um die the last of
+them starts at x = 288.752 um and is cut by the east edge, so it holds 24 tracks. The top floorplan check holds the
+pattern to the east edge, and it passed on the closing build's routed database.
 
 The supply columns take part of each gap. A 0.544 um M7 strap blocks about 10 tracks, so a gap with a column keeps
 about 54 of its 64 tracks for signals (run record Static IR drop with the bump map). Over the partitions every gap has
@@ -370,16 +370,16 @@ Level                                   Limit  VDD      VSS      Where the drop 
 ======================================= ====== ======== ======== =========================================
 Partition, fed over its M6 pins         1%     0.666%   0.669%   a clock load cell (VDD), a hold buffer
                                                                  (VSS)
-Top, fed from the bumps as pads         2%     1.079%   0.454%   an input buffer at the south edge below
+Top, fed from the bumps as pads         2%     1.145%   0.455%   a hold buffer at the south edge below
                                                                  the spine's centre (VDD), ``u_slice_5``
                                                                  (VSS)
-Sum of both levels                      3%     1.745%   1.123%
+Sum of both levels                      3%     1.811%   1.124%
 ======================================= ====== ======== ======== =========================================
 
 Both levels' drops are from the sign-off of the closing build, the top's with the committed bump map. Each is static,
 from ideal supplies at the level's own pins or bumps.
 
-The routed top draws 159.6 mW on the workload at TT, 151.0 mW of it in the eight partitions. Each partition counts at
+The routed top draws 159.9 mW on the workload at TT, 151.0 mW of it in the eight partitions. Each partition counts at
 the 18.9 mW of its own sign-off, 14.4 mW of it in its SRAMs. The SRAMs count at their Liberty power (2.42 mW for each
 256x32 and 4.71 mW for the 128x64), above the specification's 1.2 and 1.8 mW, so the power and both drops are
 estimates and upper bounds. Current density was not judged.
@@ -435,7 +435,7 @@ Hand-off
 
 ``make handoff`` gathers the hand-off into ``build/handoff`` from the routed databases of both levels, their sign-off
 runs and flat timing. It builds nothing and fails on any missing input. On the closing build it gathered 48 files in
-5 minutes at 3 threads, and its own checks passed: the pin order, the merged GDS against the partition's GDS and the
+156 seconds at 3 threads, and its own checks passed: the pin order, the merged GDS against the partition's GDS and the
 top's database, and all 12 SDC files read back alone.
 
 ============= ==========================================================================================================
@@ -455,7 +455,7 @@ Folder        Holds
 ``MANIFEST.txt`` gives the size, checksum, source, run and commit of every file. The handed-off SDC needs no file of
 ours beside it. The reference arrival of the port budgets is written into each delay as a number, counted from the
 ideal clock edge, so each file holds at its own corner only. At SS, for example, the ``slice_`` inputs' 470 ps becomes
-982.1 ps and their minimum of 0 becomes 452.3 ps in the closing build's hand-off. The sign-off extracts one RC corner,
+959.5 ps and their minimum of 0 becomes 429.7 ps in the closing build's hand-off. The sign-off extracts one RC corner,
 so its three SPEF files are the same.
 
 No abstract of ``lpf_top`` itself is handed over. Its outline, ports and the stripes left to the mesh are given in
@@ -467,17 +467,13 @@ Open items
 This list follows the open items of the README and ``signoff/pending``, and must be brought up to date with each
 build.
 
-- Flat timing across both levels holds at FF with 4.8 ps in functional mode and 5.3 ps in scan shift, against the
-  10 ps that the plan's hold margin asks for. The closest paths run from ``slice_data`` inputs into the first register
-  stage of row 2's partitions (``slice_data[317]`` into ``u_train.s1_data[61]`` of ``u_slice_4``), the row whose
-  partitions are clocked latest. Both levels' sign-off passes, and the top's reads the same path at 12.7 ps through
-  the partition's Liberty view. No fix has been built.
 - The post-route ECO stage found nothing to repair at either level of the closing build (hold 14.9 ps in the
-  partition and 13.0 ps at the top at FF, against its 12 ps threshold), so its repair and routing have not been seen
-  to finish on a full database. On copies of the first routed build they were stopped before the end (run record
-  Closure trials ahead of the closing build).
-- The 24 M7 tracks of the mesh pattern at the east edge (x from 288.752 um) are not blocked in our database. None of
-  our M7 lies in them in the closing build.
+  partition and 16.2 ps at the top at FF, against its 12 ps threshold). Its repair and routing were run only on copies
+  of the closing build's databases with a raised margin, where they kept 99% of the nets' wires and the repair's gain
+  (run record Closure trials ahead of the closing build).
+- Port-register skew through the hierarchy is up to 53.6 ps at SS, in row 2, within the 100 ps bound. Routed, the
+  spine's tree comes about 40 ps before its estimate at the tree stage, and the H-tree reaches row 2 about 20 ps after
+  row 0.
 - The spine is 31,636 cells, about twice its planned 15,000, and is placed without the region at the bottom of the
   spine that the plan first asked for.
 - The bump plan is ours. The SRAMs have no layout, their timing and power are estimates, and the power and IR drop

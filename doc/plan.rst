@@ -289,9 +289,13 @@ The partition's own tree puts its registers 168 to 244 ps behind its ``clk`` pin
 217 ps in the closing build (the view's minimum and maximum clock tree path). With four spine chain stages, the clock
 arrivals printed after the tree is built put the spine's registers at 483 to 507 ps at SS, inside the partitions' 451
 to 527 ps, in the first build (runs/top_route.rst), and at 512 to 535 ps against the partitions' 463 to 503 ps in the
-closing build (runs/closing_build.rst), whose partition pins are clocked at 286.1 to 286.4 ps. The port-register skew
-that flat timing measures stays within 30 ps per row in both. On the routed database
-the quota loop's registers are clocked at 482.8 to 501.3 ps and the request ports' at 482.2 to 490.9 ps at SS.
+closing build of release 1.0 (runs/closing_build.rst), whose partition pins are clocked at 286.1 to 286.4 ps. The
+port-register skew that flat timing measures stays within 30 ps per row in both. On the routed database of release 1.0
+the quota loop's registers are clocked at 482.8 to 501.3 ps and the request ports' at 482.2 to 490.9 ps at SS. In the
+closing build of commit 8df9b9b (runs/closing_build_2.rst) the tree stage put the pins at 286.3 to 286.5 ps and the
+spine's registers at 483.0 to 514.1 ps; routed, flat timing read the pins at 272.0 to 292.4 ps, the spine's registers
+at 444.2 to 473.0 ps and the partitions' at 457.3 to 512.7 ps at SS, so the port-register skew grew to 24.9 to 53.6 ps
+per row, largest in row 2, within the 100 ps bound.
 
 Clock gates are the kit's integrated gating cell behind a wrapper, with its test enable on ``scan_en``. ``ring_clk``
 has a tree of its own from the tree builder over its 593 registers (ring node, ring registers, ring side of the
@@ -333,8 +337,14 @@ partitions' clock pins, since the routed tree that the extra stands for is then 
 the project's 8 ps as sign-off does. On the first build the ECO's reading of hold at FF was within 2 ps of sign-off's,
 so 12 ps covers the target and that residual. The ECO's detailed route keeps the wires of the nets that the repair did
 not touch: on a copy of the routed partition, 24 hold buffers raised hold at FF from 14.9 to 19.9 ps, and 240 of 24,608
-nets were routed again (runs/closure_trials.rst). It still passes over the whole block once, so the margins before
-routing are set to leave it nothing to do.
+nets were routed again; on a copy of the routed top, 2 buffers raised it from 16.2 to 22.6 ps, and 16 of 39,806 nets
+were routed again (runs/closure_trials.rst). It still passes over the whole block once, so the margins before routing
+are set to leave it nothing to do.
+
+The closing build of commit 8df9b9b, with the derated views and the flow's 20 ps at the partitions' clock pins, kept
+at FF 14.9 ps of hold in the partition's sign-off, 12.1 ps in the top's (``cpl_pid[4]`` into the in-flight counts) and
+14.9 ps in flat timing in both modes, where the ``slice_`` inputs into the partitions held with 29.0 ps. The ECO found
+nothing below its 12 ps at either level (runs/closing_build_2.rst).
 
 Reset
 -----
