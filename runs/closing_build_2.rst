@@ -20,9 +20,10 @@ change touches none of its results.
 Partition lpf_slice
 -------------------
 
-The partition's flow and settings are those of commit d061363, and at the same thread count it came out the same:
-the same violations at each iteration of detailed route (9,297 at the first, none at the fifth, 25 minutes at 10
-threads), the same ECO reading and the same sign-off figures. Only its views differ, with the derated input checks.
+The partition's flow and settings are those of commit d061363, and at the same thread count it came out the same as
+in that build: detailed route from 9,297 violations at its first iteration to none at its fifth (25 minutes at 10
+threads here), the same ECO reading and the same sign-off figures. Only its views differ, with the derated input
+checks.
 
 ``signoff run -j 4 signoff/lpf_slice.toml --record`` (in make's run, about 21 minutes)::
 
@@ -130,10 +131,34 @@ Hand-off
 alone, flat netlist elaborated). Its manifest is in runs/closing_build_2_manifest.txt; its commit column names the
 gathering checkout, 8df9b9b with the regenerated port budget tables and the sign-off record in its working tree.
 
+Release bars
+------------
+
+After make's run, both levels were run again under the sign-off's release bars in the same clone, with a copy of the
+specification's folder beside it::
+
+   signoff run -j 4 signoff/lpf_slice.toml --release     (about 19 minutes)
+   SIGNOFF PASS lpf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run -j 12 signoff/lpf_top.toml --release      (about 23 minutes)
+   SIGNOFF PASS lpf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first release run of the top, started beside the partition's, failed ``levels`` ("no run of its own has judged this
+GDS") and ``record`` (``power_mw`` 8.8 mW against the recorded 159.9 mW): the partition's run had emptied its sign-off
+folder, which the top's run reads for the partition's verdict and power. The top's run was repeated alone once the
+partition's had passed.
+
+CI
+--
+
+``.ci/run`` on clean clones with a copy of the specification's folder beside them and an empty HOME, at nice 10:
+16 steps passed, none failed, in 11 minutes 15 seconds on commit 8df9b9b beside this build's partition stages, and in
+23 minutes 10 seconds on commit 18277cb beside the two release runs above.
+
 Not run or not seen
 -------------------
 
 - The ECO's repair and routing ran at neither level, since neither missed its margin. Both were run on copies of this
   build's routed databases with a raised margin (runs/closure_trials.rst, Incremental routing in the ECO).
 - Flat timing at TT was not run.
-- The partition's recorded sign-off did not compare the locked limits (above).
+- The partition's recorded sign-off did not compare the locked limits (above); its release run did, and passed.

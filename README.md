@@ -6,84 +6,89 @@ slice and filter candidates against their prefetch-tracking tags. The spine in `
 in-flight prefetches for 16 partition IDs, throttles each ID once an epoch and grants up to two candidates a cycle onto
 two request ports. Configuration arrives on an 8-bit daisy-chained ring. The design holds 8 x 5 = 40 SRAMs.
 
-![Routed top](runs/closing_top.png)
+![Routed top](runs/closing2_top.png)
 
-The routed top of release 1.0 (runs/closing_build.rst): four rows of two partitions, left in R0 and right in MY,
-around the 41.5 um spine. The partition's own picture is in the same record.
+The routed top of the closing build of commit 8df9b9b (runs/closing_build_2.rst): four rows of two partitions, left
+in R0 and right in MY, around the 41.5 um spine. The partition's own picture is in the same record.
 
-## Release 1.0
+## Closing build and releases
 
-Release 1.0 is the design of commit d061363: its RTL (frozen at 683061a), constraints and flow. The closing build of
-that commit built both levels from RTL to GDS with `make -k -j2 signoff` in a clean clone; the record says where the
-run was restarted and which steps were run by hand (runs/closing_build.rst).
-The commits after it change only documents, run records, generated tables, the sign-off record and the pending list.
+The closing build built both levels from RTL to GDS with one `make -k -j2 signoff` in a clean clone of commit 8df9b9b,
+without a stop or a step by hand, in about 2 hours 25 minutes (runs/closing_build_2.rst). Both levels sign off on it,
+each recorded in `runs/signoff.csv`, and every own check passes, flat timing at FF included. Commit e18f589, made
+after the clone, changes only the ECO's routing, which ran at neither level of that build; the commits after it change
+documents, run records, generated tables, the sign-off record and the pending list.
 
-| Level | Sign-off | Release bars |
+| Level | Sign-off, closing build of 8df9b9b | Release bars |
 | --- | --- | --- |
 | `lpf_slice` | `SIGNOFF PASS lpf_slice`, 27 passed, recorded | `SIGNOFF PASS lpf_slice`, 29 passed |
 | `lpf_top` | `SIGNOFF PASS lpf_top`, 29 passed, recorded | `SIGNOFF PASS lpf_top`, 30 passed |
 
-Both levels are signed off. Open items are listed under Closed and open below; none of them is a sign-off check.
+Both levels are signed off, and both pass the sign-off's release bars on the same build (`--release`, run by hand
+after make's run). Open items are listed under Closed and open below; none of them is a sign-off check, and
+`signoff/pending` is empty.
+
+Release 1.0 is the design of commit d061363, built and signed off in the closing build of runs/closing_build.rst. It
+missed the plan's 10 ps of hold at FF in flat timing (4.8 ps), which the closing build of 8df9b9b closes with derated
+partition views and a hold margin at the partitions' clock pins.
 
 RTL freeze: the RTL of commit 683061a is frozen, and both levels are built from it. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the closing build (commit d061363, runs/closing_build.rst) unless a row names another run. Figures
-that involve the SRAMs rest on their abstract, typical-only views and are estimates.
+Figures come from the closing build of commit 8df9b9b (runs/closing_build_2.rst) unless a row names another run.
+Figures that involve the SRAMs rest on their abstract, typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained requests per 1,000 cycles | at least 1,900 | 1,999 | bench `workload`, sign-off of both levels |
-| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice, on the routed gates too | bench `latency`; `make latency-gates` (runs/latency_gates.rst) |
+| Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice, on the routed gates too | bench `latency`; `make latency-gates` |
 | Coverage of lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.3% | sign-off `coverage`, in CI |
 | Mutants caught, all and control | 85% and 70% | partition 93% and 100%, top 90% and 90% | sign-off `mutants`, in CI |
 | Partition cells | about 24,000 | 23,732 at synthesis, 24,462 routed | sign-off `design` |
 | Spine cells | about 15,000 planned | 31,636 at synthesis (units in the plan) | `make spine-units` |
 | Core clock, partition | 1.176 ns, 5% OCV, 35 ps uncertainty | setup +21.8 ps at SS, hold +14.9 ps at FF | sign-off `slack` |
-| Core clock, top through the partition views | the same | setup +37.2 ps at SS, hold +12.7 ps at FF | sign-off `slack` |
-| Flat timing across both levels, SS and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold +38.2 and +41.3 ps at SS, +4.8 and +5.3 ps at FF (open) | `make flat-timing` |
-| Skew at partition port registers through the hierarchy | within 100 ps | 17.7 to 29.4 ps at SS, 12.6 to 26.7 ps at FF, per row | `make flat-timing` |
+| Core clock, top through the partition views | the same | setup +44.8 ps at SS, hold +12.1 ps at FF | sign-off `slack` |
+| Flat timing across both levels, SS and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold +41.0 and +30.0 ps at SS, +14.9 and +14.9 ps at FF | `make flat-timing` |
+| Skew at partition port registers through the hierarchy | within 100 ps | 24.9 to 53.6 ps at SS, 25.9 to 47.6 ps at FF, per row | `make flat-timing` |
 | Partition utilization after routing | 53% +-1 | 53.2% | `make -C flow slice-floorplan-check SLICE_STAGE=6_final` |
 | Partition outline | about 3:2, at most 9,700 um2 | 117.504 x 81.540 um (1.44), 9,581 um2 | sign-off `goals` |
 | Die | at most 101,600 um2 | 290.304 x 345.600 um, 100,329 um2 | sign-off `goals` |
 | Plain channels between partitions | at most 10 um | 4.86 um | top floorplan check |
-| SLVT share | at most 25% at each level | partition 0.6%, top 12.1% | `slice-vt-check`, `top-vt-check` |
-| Static IR drop per rail, bump map | 1% partition, 2% top, 3% summed | partition 0.67% and 0.67%, top 1.08% and 0.45%, summed 1.75% and 1.12% (VDD, VSS) | sign-off `ir` |
-| Power at TT on the workload | none set | partition 18.9 mW, top 159.6 mW (estimates) | sign-off `power` |
+| SLVT share | at most 25% at each level | partition 0.6%, top 11.8% | `slice-vt-check`, `top-vt-check` |
+| Static IR drop per rail, bump map | 1% partition, 2% top, 3% summed | partition 0.67% and 0.67%, top 1.14% and 0.45%, summed 1.81% and 1.12% (VDD, VSS) | sign-off `ir` |
+| Power at TT on the workload | none set | partition 18.9 mW, top 159.9 mW (estimates) | sign-off `power` |
 | Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,510 flops at the top | `scripts/check_scan_shift.sh` |
 | DRC, LVS and routing | clean | clean at both levels | sign-off |
+| CI | about 20 minutes | 16 steps passed in 11 min 15 s (commit 8df9b9b, beside the partition's build) and in 23 min 10 s (commit 18277cb, beside two sign-off runs) | `.ci/run` on clean clones, empty HOME, at nice 10 |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived sizes, the spine's units and the clock tree
-as built (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the generated pin
-order and port budgets (`doc/integration.rst`), the full RTL at its specified size, the reference model and the
-self-checking bench, which passes at both levels and catches enough mutants at both. Both levels are signed off on the
-closing build. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state reset, flat timing, M7
-mesh reservation, pin order and port budgets, latency on gates) are each seen to fail on a bad input.
+Closed: the specification (`doc/interface.rst`), the plan with its derived sizes, hold margin, the spine's units and
+the clock tree as built (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the
+generated pin order and port budgets (`doc/integration.rst`), the full RTL at its specified size, the reference model
+and the self-checking bench, which passes at both levels and catches enough mutants at both. Both levels are signed
+off on one clean build, and flat timing across both levels keeps 10 ps of hold at FF in both modes. The post-route ECO
+stage repairs on the extracted routed database and routes only around what it changed: on copies of the closing
+build's databases it kept 99% of the nets' wires and its repair's gain (runs/closure_trials.rst). The cluster mesh's
+48th M7 stripe at the east edge is reserved and checked. Our own checks (floorplan and utilization, SLVT share, scan
+shift, four-state reset, flat timing, M7 mesh reservation, pin order and port budgets, latency on gates, the derated
+partition views) are each seen to fail on a bad input.
 
 Open:
 
-- Flat timing across both levels misses the plan's 10 ps hold target at FF: 4.8 ps in functional mode and 5.3 ps in
-  scan shift, on `slice_data` inputs that the top takes at the die's edge and the partitions capture (for example
-  `slice_data[317]` into `u_slice_4`). The top's input budget counts from the spine's mean register arrival, while
-  these registers are clocked later in the partition. The top's sign-off reads the same path at +12.7 ps through the
-  partition's Liberty view, and neither level's repair sees the path whole. Sign-off passes at both levels. A hold
-  margin on the partition's `obs_` inputs, or a repair of the top against flat timing, is the fix; neither has been
-  built. The row `flat-hold` in `signoff/pending` carries the figure.
-- The post-route ECO stage ran on both levels of the closing build and found nothing to repair (hold 14.9 ps and
-  13.0 ps at FF against its 12 ps threshold). Its repair and routing have not been seen to finish: on copies of the
-  first build the routing started from as many violations as a fresh route and was stopped after an hour
-  (runs/closure_trials.rst).
-- On the 290.304 um die the cluster mesh's pattern reaches a 48th M7 stripe at the east edge (24 of its 32 tracks
-  inside the die), which the floorplan reserves only as 47 stripes; the check's 1-point tolerance on the blocked share
-  hides it (33.2%). No M7 wire of ours lies there in the closing build, but nothing keeps the router out.
+- The ECO's repair and routing ran at neither level of the closing build, which left it nothing to repair; it has
+  been run only on copies with a raised margin. Its detailed route still passes over the whole block once (about half
+  an hour at 4 threads).
+- Port-register skew grew to 53.6 ps at SS in row 2 (within the 100 ps bound): routed, the spine's tree came about
+  40 ps before its estimate at the tree stage, and the H-tree reaches row 2 about 20 ps after row 0.
 - The spine is 31,636 cells against the plan's first estimate of 15,000, placed unfenced; the plan gives its units and
   the reasons.
 - SRAM power, and so the IR drop, rests on the kit's typical-only abstract views; the SRAMs count at their Liberty
   power (2.42 and 4.71 mW), above the specification's 1.2 and 1.8 mW, so the drop is an upper bound.
+- Flat timing at TT has not been run.
+
 The mutation survivors left are listed with their reasons in runs/mutants.rst.
 
 ## Use
@@ -98,7 +103,7 @@ failing on bad inputs), and runs the early sign-off of both levels. Other target
 
 | Command | Does |
 | --- | --- |
-| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets and the hand-off (about five hours) |
+| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets and the hand-off (about two and a half hours at 10 threads) |
 | `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off and flat timing, without building them: merged GDS, flat and per-level netlists, the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
 | `make bench`, `make mutants` | the bench and the mutation check at both levels |
 | `make flat-timing` | flat timing across both levels at SS and FF in both modes, with the skew at partition port registers per row |
