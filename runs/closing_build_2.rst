@@ -153,7 +153,8 @@ CI
 
 ``.ci/run`` on clean clones with a copy of the specification's folder beside them and an empty HOME, at nice 10:
 16 steps passed, none failed, in 11 minutes 15 seconds on commit 8df9b9b beside this build's partition stages, and in
-23 minutes 10 seconds on commit 18277cb beside the two release runs above.
+23 minutes 10 seconds on commit 18277cb beside the two release runs above. On commit 9261207, which changes only
+the README and this record, with the machine otherwise idle, it took 11 minutes 41 seconds.
 
 Not run or not seen
 -------------------

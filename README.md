@@ -61,7 +61,7 @@ Figures that involve the SRAMs rest on their abstract, typical-only views and ar
 | Power at TT on the workload | none set | partition 18.9 mW, top 159.9 mW (estimates) | sign-off `power` |
 | Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,510 flops at the top | `scripts/check_scan_shift.sh` |
 | DRC, LVS and routing | clean | clean at both levels | sign-off |
-| CI | about 20 minutes | 16 steps passed in 11 min 15 s (commit 8df9b9b, beside the partition's build) and in 23 min 10 s (commit 18277cb, beside two sign-off runs) | `.ci/run` on clean clones, empty HOME, at nice 10 |
+| CI | about 20 minutes | 16 steps passed in 11 min 41 s (commit 9261207, machine otherwise idle); 11 min 15 s beside the partition's build and 23 min 10 s beside two sign-off runs on earlier commits | `.ci/run` on clean clones, empty HOME, at nice 10 |
 
 ## Closed and open
 
