@@ -60,7 +60,7 @@ early:
 	$(MAKE) -C flow top-early-synth TOP_THREADS=$(THREADS)
 
 # FLAT TIMING ACROSS BOTH LEVELS
-# The routed top with the routed partition in all eight places, at SS and FF in both modes, with the port register
+# The routed top with the routed partition in all eight places, at SS, TT and FF in both modes, with the port register
 # skew per row. Each corner and mode is an sta session of one thread, FLAT_THREADS of them at a time.
 .PHONY: flat-timing flat-timing-bad flat-timing-estimate flat-sessions
 
@@ -73,11 +73,11 @@ FLAT_TOP_NETLIST   ?= $(FLAT_TOP)/6_final.v
 FLAT_TOP_SPEF      ?= $(FLAT_TOP)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/6_final.v
 FLAT_SLICE_SPEF    ?= $(FLAT_SLICE)/6_final.spef
-FLAT_LOGS           = $(foreach session,slow-func slow-shift fast-func fast-shift,$(FLAT_WORK)/$(session).log)
+FLAT_LOGS           = $(foreach session,slow-func slow-shift typ-func typ-shift fast-func fast-shift,$(FLAT_WORK)/$(session).log)
 
 # The partition's corner lists name the kit's libraries, which the top uses too, and the SRAMs' views
 flat_libs = $$($(MAKE) --no-print-directory -C flow -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=lpf_slice/config.mk \
-	print-$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES | sed 's/^[A-Z_]*: //')
+	print-$(if $(filter slow,$(1)),SLOW,$(if $(filter typ,$(1)),TYP,FAST))_LIB_FILES | sed 's/^[A-Z_]*: //')
 
 # Corner, mode, top SPEF, partition SPEF and log
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(1))" \

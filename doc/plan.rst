@@ -386,7 +386,7 @@ Verification
 ------------
 
 The specification and a reference model come first. One self-checking top-level testbench, written from the
-specification by an engineer who did not write the RTL, runs at most twelve short tests, and the partition's own
+specification without reading the RTL, runs at most twelve short tests, and the partition's own
 sign-off runs the same testbench on ``dut.u_slice_0``. The sustained workload, in which every prefetch is later used,
 must show at least 1,900 requests per 1,000 cycles, and the latency test must show at most 11 cycles from a ``slice_``
 port to a ``req_`` port on every slice. Each review finding has a test or run in the design review record.

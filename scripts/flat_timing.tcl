@@ -7,11 +7,11 @@ foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLA
 set started [clock seconds]
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-if {$corner ni {slow fast} || $mode ni {func shift}} {
-  puts "flat_timing: FLAT_CORNER is slow or fast, FLAT_MODE is func or shift"
+if {$corner ni {slow typ fast} || $mode ni {func shift}} {
+  puts "flat_timing: FLAT_CORNER is slow, typ or fast, FLAT_MODE is func or shift"
   exit 2
 }
-set tag [dict get {slow SS fast FF} $corner]/$mode
+set tag [dict get {slow SS typ TT fast FF} $corner]/$mode
 set estimated [expr {[info exists ::env(FLAT_ESTIMATED)] && $::env(FLAT_ESTIMATED) eq "1"}]
 set misses 0
 

@@ -26,8 +26,8 @@ inputs=(
   "$top"/6_final.{gds,odb,v,spef} "$slice"/6_final.{gds,odb,v,spef}
   "$views"/lpf_slice.lef "$views"/lpf_slice_{slow,typ,fast}.lib
   "$signoff"/lpf_{top,slice}/report.json "$signoff"/lpf_{top,slice}/parasitics/{SS,TT,FF}.spef
-  "$flat"/{slow,fast}-{func,shift}.log "$flat"/reports/{slow,fast}_{func,shift}_{setup,hold}.rpt
-  "$flat"/reports/{slow,fast}_func_skew.txt
+  "$flat"/{slow,typ,fast}-{func,shift}.log "$flat"/reports/{slow,typ,fast}_{func,shift}_{setup,hold}.rpt
+  "$flat"/reports/{slow,typ,fast}_func_skew.txt
   constraints/lpf_top_{func,shift}.sdc constraints/lpf_slice{,_driver,_func,_shift}.sdc
 )
 for file in "${inputs[@]}"; do
@@ -212,7 +212,7 @@ settle "${checked[@]}"
 # FLAT TIMING
 # As flat-timing left it: the result lines of each session, its worst paths of each path group and the port register
 # skew of every partition port
-for session in slow-func slow-shift fast-func fast-shift; do
+for session in {slow,typ,fast}-{func,shift}; do
   corner=${session%-*}
   mode=${session#*-}
   grep -qE "FLAT TIMING (PASS|MISS)" "$flat/$session.log" || fail "$flat/$session.log has no verdict"
@@ -222,7 +222,7 @@ for session in slow-func slow-shift fast-func fast-shift; do
     copy "$flat/reports/${corner}_${mode}_$check.rpt" "$out/flat/${corner}_${mode}_$check.rpt" "flat timing $flat"
   done
 done
-for corner in slow fast; do
+for corner in slow typ fast; do
   copy "$flat/reports/${corner}_func_skew.txt" "$out/flat/${corner}_func_skew.txt" "flat timing $flat"
 done
 for table in "$budgets"/{slow,fast}_{func,shift}.tsv; do
