@@ -171,6 +171,7 @@ module lpf_top_tb;
   int             ring_serves;           // packets sent that the node will serve
   int             no_numbers [$];
   logic [15:0]    no_values [$];
+  int             final_quota_drops;     // QUOTA_DROPS as read at the end of the run
 
   // FAILURE
 
@@ -693,14 +694,15 @@ module lpf_top_tb;
     inject_at(absolute(rel), pid);
   endtask
 
-  // Ends a run: every hold released, the ports quiet, every stream closed, the drop counts read
-  task automatic finish(input int stat_pid);
+  // Every hold released, then the ports quiet for the given number of cycles, so that every stream has issued to
+  // its depth and is closed
+  task automatic go_quiet(input int cycles);
     int quiet = 0;
     int waited = 0;
     foreach (hold[pid])
       hold[pid] = 0;
     ready_mode = 0;
-    while (quiet < 80) begin
+    while (quiet < cycles) begin
       @(core_done);
       waited++;
       if (req_valid != 0 || pending.size() != 0 || plan_access.size() != 0)
@@ -708,13 +710,21 @@ module lpf_top_tb;
       else
         quiet++;
       if (waited > 4000)
-        bench_fail("the engine did not go quiet at the end of the run");
+        bench_fail("the engine did not go quiet");
     end
     model.close_streams(core_edges);
     if (model.failure != "")
       bench_fail(model.failure);
-    expect_status(REG_QUOTA_DROPS, model.quota_drops_sure, model.quota_drops_sure + model.quota_drops_maybe,
-                  "QUOTA_DROPS");
+  endtask
+
+  // Ends a run: every stream closed, the drop counts read
+  task automatic finish(input int stat_pid);
+    go_quiet(80);
+    read_quota_drops(final_quota_drops);
+    if (final_quota_drops < model.quota_drops_sure ||
+        final_quota_drops > model.quota_drops_sure + model.quota_drops_maybe)
+      bench_fail($sformatf("QUOTA_DROPS (register %h) reads %0d, expected %0d to %0d", REG_QUOTA_DROPS,
+                           final_quota_drops, model.quota_drops_sure, model.quota_drops_sure + model.quota_drops_maybe));
     expect_status(REG_COMPLETION_DROPS, model.completion_drops, model.completion_drops, "COMPLETION_DROPS");
     expect_status(REG_UPDATE_DROPS, 0, model.update_drops_maybe, "UPDATE_DROPS");
     check_in_flight(stat_pid);
@@ -983,6 +993,7 @@ module lpf_top_tb;
     int          misses;
     longint      start;
     int          next_line [PIDS];
+    int          drops_before, sure_before, maybe_before, flood;
 
     completion_latency = 20;
     hold[2]  = 1;
@@ -1126,12 +1137,81 @@ module lpf_top_tb;
     foreach (hold[pid])
       hold[pid] = 0;
     wait_edges(100);
+    flood_quota(4'd6, drops_before, sure_before, maybe_before);
     finish(2);
     misses = auto_misses[0 * PIDS + 7];
     $display("PID 7 beside the held PID: %0d demand accesses found their prefetch, %0d did not",
              auto_hits[0 * PIDS + 7], misses);
     if (misses > 6)
       bench_fail($sformatf("PID 7 lost its rate beside PID 2 at its quota: %0d demand accesses found no prefetch", misses));
+
+    // Every line of the flood was granted or surely dropped, so QUOTA_DROPS must rise by exactly the drops counted
+    flood = model.quota_drops_sure - sure_before;
+    $display("flood at the quota: QUOTA_DROPS from %0d to %0d, %0d heads dropped", drops_before, final_quota_drops,
+             flood);
+    if (model.quota_drops_maybe != maybe_before)
+      bench_fail($sformatf("bench: %0d lines of the flood may have been passed by the demand",
+                           model.quota_drops_maybe - maybe_before));
+    if (drops_before + flood < 512)
+      bench_fail($sformatf("bench: the flood takes QUOTA_DROPS only to %0d, below bit 9", drops_before + flood));
+    if (final_quota_drops != drops_before + flood)
+      bench_fail($sformatf("QUOTA_DROPS rose from %0d to %0d over the flood, in which %0d heads were dropped",
+                           drops_before, final_quota_drops, flood));
+  endtask
+
+  // Every buffer of every slice issues for one PID at its quota of 3, so that QUOTA_DROPS passes 512. No demand
+  // reaches a line before its buffer has issued it, so each line is granted or dropped and the count is exact.
+  task automatic flood_quota(input logic [3:0] pid, output int drops_before, output int sure_before,
+                             output int maybe_before);
+    logic [6:0] index [SLICES][STREAMS];
+    bit         held [128];
+    int         count;
+    longint     start;
+
+    go_quiet(40);
+    read_quota_drops(drops_before);
+    sure_before  = model.quota_drops_sure;
+    maybe_before = model.quota_drops_maybe;
+
+    // Completions return 4 cycles after a take, so that the quota frees often and the flood ends soon
+    completion_latency = 4;
+
+    // A valid buffer is reloaded through its own table index and a free one allocated, so no load evicts another
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++) begin
+      count = 0;
+      foreach (held[i])
+        held[i] = 0;
+      foreach (model.slice[number].buffer[i])
+        if (model.slice[number].buffer[i].valid) begin
+          index[number][count] = model.slice[number].buffer[i].index;
+          held[model.slice[number].buffer[i].index] = 1;
+          count++;
+        end
+      for (int free = 64; count < STREAMS; free++)
+        if (!held[free % 128]) begin
+          index[number][count] = 7'(free);
+          count++;
+        end
+    end
+
+    // Four lines from each of the 112 buffers
+    start = relative_now() + 4;
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++)
+      for (int load = 0; load < STREAMS; load++)
+        stream(number, pc_of(50, index[number][load]), pid, line_of(number, 130, 16 * load), 1, 4, start + 4 * load, 1,
+               KIND_MISS);
+    go_quiet(40);
+
+    // Two more lines from each buffer, after misses on two lines that it has already issued
+    start = relative_now() + 4;
+    /*verilator unroll_disable*/
+    for (int number = 0; number < SLICES; number++)
+      for (int load = 0; load < STREAMS; load++)
+        for (int k = 0; k < 2; k++)
+          schedule(number, start + STREAMS * k + load, line_of(number, 130, 16 * load) + 44'(4 + k),
+                   pc_of(50, index[number][load]), pid, KIND_MISS);
   endtask
 
   task automatic check_all_at_quota(input int quota);
