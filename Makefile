@@ -3,7 +3,8 @@ SIGNOFF  = signoff run -j $(THREADS)
 
 .PHONY: bench mutants reset-x scan-shift place top-place early floorplan-check bump-map signoff slice-build slice-signoff \
 	slice-checks slice-floorplan-final slice-vt-final slice-scan-final slice-views-bad top-build top-bumps-final top-signoff top-checks \
-	top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final handoff ci clean
+	top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final \
+	top-lef-final top-lef-bad-final top-views-final top-views-bad-final handoff ci clean
 
 # FUNCTION
 bench:
@@ -208,7 +209,8 @@ top-bumps-final: top-build
 top-signoff: top-build slice-signoff top-bumps-final
 	signoff run -j $(TOP_SIGNOFF_THREADS) signoff/lpf_top.toml --record
 
-top-checks: top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final
+top-checks: top-vt-final top-scan-final top-flat-final top-latency-final top-pin-order-final top-budgets-final \
+	top-lef-final top-lef-bad-final top-views-final top-views-bad-final
 
 top-vt-final: top-build
 	$(MAKE) -j1 -C flow top-vt-check TOP_STAGE=6_final
@@ -227,6 +229,18 @@ top-pin-order-final: top-build
 
 top-budgets-final: top-build
 	$(MAKE) port-budgets
+
+top-lef-final: top-build
+	$(MAKE) top-lef
+
+top-lef-bad-final: top-build
+	$(MAKE) top-lef-bad
+
+top-views-final: top-build
+	$(MAKE) top-views-lib
+
+top-views-bad-final: top-views-final
+	$(MAKE) top-views-lib-bad
 
 # HAND-OFF VIEWS
 # GDS, partition abstract with its budgets and pin order, netlists of both levels and the flat one, SPEF, SDC and flat
@@ -325,6 +339,112 @@ port-budgets-bad:
 	grep -E "budget u_slice_4 .*MISS$$" $(BUDGET_CASES)/late_row_2.log
 	grep -E "budget u_slice_5 .*MISS$$" $(BUDGET_CASES)/late_row_2.log
 	test $$(grep -cE "budget u_slice_[0-3] .*pass$$" $(BUDGET_CASES)/late_row_2.log) -eq 40
+
+# TOP ABSTRACT
+# The top's LEF for the chip, written from the routed top and its bump map, and its check against that database. The
+# failing cases are the abstract with M7 covered over the whole die, and with req_data[0] moved one M5 track east.
+.PHONY: top-lef top-lef-bad
+
+TOP_LEF_WORK  ?= build/top_lef
+TOP_LEF_CASES  = $(TOP_LEF_WORK)/cases
+TOP_LEF_BUMPS ?= signoff/lpf_top.bumps.toml
+TOP_LEF_TECH  ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# Routed top, abstract
+top_lef_write = LEF_ODB=$(1) LEF_BUMPS=$(TOP_LEF_BUMPS) LEF_FILE=$(2) \
+	openroad -no_init -no_splash -threads 1 -exit scripts/top_lef.tcl
+
+# Abstract, log
+top_lef_check = openroad -python -no_init -no_splash -threads 1 scripts/check_top_lef.py $(1) --top $(TOP_ODB) \
+	--bumps $(TOP_LEF_BUMPS) --settings flow/lpf_top/config.mk --tech $(TOP_LEF_TECH) > $(2) 2>&1
+
+top-lef:
+	@mkdir -p $(TOP_LEF_WORK)
+	$(call top_lef_write,$(TOP_ODB),$(TOP_LEF_WORK)/lpf_top.lef)
+	@$(call top_lef_check,$(TOP_LEF_WORK)/lpf_top.lef,$(TOP_LEF_WORK)/check.log); status=$$?; \
+		grep -E "MISS$$|^check_top_lef|TOP LEF CHECK" $(TOP_LEF_WORK)/check.log; exit $$status
+
+top-lef-bad:
+	@mkdir -p $(TOP_LEF_CASES)
+	$(call top_lef_write,$(TOP_ODB),$(TOP_LEF_CASES)/lpf_top.lef)
+	python3 tests/cases/top_lef_m7_blocked.py $(TOP_LEF_CASES)/lpf_top.lef $(TOP_LEF_CASES)/m7_blocked.lef
+	python3 tests/cases/top_lef_pin_moved.py $(TOP_LEF_CASES)/lpf_top.lef $(TOP_LEF_CASES)/pin_moved.lef "req_data[0]" 0.048
+	$(call top_lef_check,$(TOP_LEF_CASES)/m7_blocked.lef,$(TOP_LEF_CASES)/m7_blocked.log) & blocked=$$!; \
+		$(call top_lef_check,$(TOP_LEF_CASES)/pin_moved.lef,$(TOP_LEF_CASES)/pin_moved.log); moved=$$?; \
+		wait $$blocked; test $$? -eq 1 -a $$moved -eq 1
+	grep -E "^M7 mesh tracks free over the whole die height +0 of 1528 free.* MISS$$" $(TOP_LEF_CASES)/m7_blocked.log
+	grep -E "^Other M7 tracks blocked over the whole die height +3008 of 3008 blocked +pass$$" \
+		$(TOP_LEF_CASES)/m7_blocked.log
+	grep -E "^Signal pins: layer and shape +678 of 679 on M4 M5 M6, not req_data\[0\] +MISS$$" \
+		$(TOP_LEF_CASES)/pin_moved.log
+	grep -E "^Pins clear of obstructions on their layer by its spacing +680 of 681, not req_data\[0\] +MISS$$" \
+		$(TOP_LEF_CASES)/pin_moved.log
+	grep -E "^M5 obstructed over the die except at pin openings +[0-9]+ rectangles, 0.015 um2 open elsewhere +MISS$$" \
+		$(TOP_LEF_CASES)/pin_moved.log
+	grep -E "^M7 mesh tracks free over the whole die height +1528 of 1528 free.* pass$$" $(TOP_LEF_CASES)/pin_moved.log
+
+# TOP TIMING VIEWS
+# Late and early Liberty views of lpf_top at SS, TT and FF, each pair written by an sta session of one thread from the
+# routed top with the routed partition in all eight places (about 4.5 minutes and 3.5 GB each). Each session also
+# writes the flat slack of every port group and the port budgets from the ideal edge, and each corner's views are then
+# timed alone in a wrapper against them.
+.PHONY: top-views-lib top-views-lib-bad top-view-checks
+
+TOP_VIEW_WORK    ?= build/top_views
+TOP_VIEW_DIR     ?= $(TOP_VIEW_WORK)/abstract
+TOP_VIEW_THREADS ?= 3
+TOP_VIEW_CHECKS   = $(foreach corner,slow typ fast,$(TOP_VIEW_WORK)/$(corner)_check.log)
+
+# Corner and log
+top_view_session = VIEW_CORNER=$(1) VIEW_LIBS="$(call flat_libs,$(1))" \
+	VIEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) VIEW_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	VIEW_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) VIEW_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	VIEW_DIR=$(TOP_VIEW_DIR) VIEW_WORK=$(TOP_VIEW_WORK) \
+	sta -no_init -no_splash -threads 1 -exit scripts/top_views.tcl > $(2) 2>&1
+
+# Corner, late view, log and early view
+top_view_check = python3 scripts/top_view_wrapper.py $(2) $(3:.log=.v) lpf_top_wrapper > /dev/null && \
+	CHECK_CORNER=$(1) CHECK_LIBS="$(call flat_libs,$(1))" CHECK_VIEW=$(2) CHECK_VIEW_MIN=$(4) CHECK_WRAPPER=$(3:.log=.v) \
+	CHECK_SDC=$(TOP_VIEW_WORK)/lpf_top_$(1)_budgets.sdc CHECK_FIGURES=$(TOP_VIEW_WORK)/lpf_top_$(1).figures \
+	sta -no_init -no_splash -threads 1 -exit scripts/top_view_check.tcl > $(3) 2>&1
+
+top-views-lib:
+	$(MAKE) --no-print-directory -k -j$(TOP_VIEW_THREADS) --output-sync=target top-view-checks
+
+top-view-checks: $(TOP_VIEW_CHECKS)
+
+.PHONY: $(TOP_VIEW_CHECKS)
+$(TOP_VIEW_CHECKS): $(TOP_VIEW_WORK)/%_check.log:
+	@mkdir -p $(@D)
+	@$(call top_view_session,$*,$(TOP_VIEW_WORK)/$*.log); status=$$?; \
+		grep -E "^top_views|^view_derate" $(TOP_VIEW_WORK)/$*.log; test $$status -eq 0
+	@$(call top_view_check,$*,$(TOP_VIEW_DIR)/lpf_top_$*.lib,$@,$(TOP_VIEW_DIR)/lpf_top_$*_min.lib); status=$$?; \
+		grep -E "(pass|MISS)$$|^top_view_check|TOP VIEW CHECK" $@; exit $$status
+
+# Three views that must fail the check at SS: write_timing_model's own view before its input checks are derated, the
+# views with the hold constraints of cpl_pid[4], the completion port's closest hold, lowered by 5 ps, and the late view
+# read for hold as well
+TOP_VIEW_CASES = $(TOP_VIEW_WORK)/cases
+
+top-views-lib-bad:
+	@mkdir -p $(TOP_VIEW_CASES)
+	test -s $(TOP_VIEW_WORK)/lpf_top_slow_nominal.lib -a -s $(TOP_VIEW_DIR)/lpf_top_slow.lib
+	python3 tests/cases/top_view_hold_cut.py $(TOP_VIEW_DIR)/lpf_top_slow.lib $(TOP_VIEW_CASES)/cpl_pid_4_cut.lib \
+		'cpl_pid[4]' 5
+	python3 tests/cases/top_view_hold_cut.py $(TOP_VIEW_DIR)/lpf_top_slow_min.lib $(TOP_VIEW_CASES)/cpl_pid_4_cut_min.lib \
+		'cpl_pid[4]' 5
+	$(call top_view_check,slow,$(TOP_VIEW_WORK)/lpf_top_slow_nominal.lib,$(TOP_VIEW_CASES)/nominal.log,$(TOP_VIEW_WORK)/lpf_top_slow_nominal.lib); \
+		test $$? -eq 1
+	$(call top_view_check,slow,$(TOP_VIEW_CASES)/cpl_pid_4_cut.lib,$(TOP_VIEW_CASES)/cpl_pid_4_cut.log,$(TOP_VIEW_CASES)/cpl_pid_4_cut_min.lib); \
+		test $$? -eq 1
+	grep -E "^SS +slice_in +hold .* MISS$$" $(TOP_VIEW_CASES)/nominal.log
+	grep -E "^SS +completion_in +hold .* difference +\+5\.00 ps .* at cpl_pid\[4\] MISS$$" \
+		$(TOP_VIEW_CASES)/cpl_pid_4_cut.log
+	grep -E "^SS +slice_in +hold .* pass$$" $(TOP_VIEW_CASES)/cpl_pid_4_cut.log
+	$(call top_view_check,slow,$(TOP_VIEW_DIR)/lpf_top_slow.lib,$(TOP_VIEW_CASES)/late_for_hold.log,$(TOP_VIEW_DIR)/lpf_top_slow.lib); \
+		test $$? -eq 1
+	grep -E "^SS +request_out +hold .* MISS$$" $(TOP_VIEW_CASES)/late_for_hold.log
+	grep -E "^SS +request_out +setup .* pass$$" $(TOP_VIEW_CASES)/late_for_hold.log
 
 ci: bench place floorplan-check early
 

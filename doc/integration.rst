@@ -430,6 +430,144 @@ in all. They have a LEF and a typical-only Liberty view and no layout. Everythin
   and the chip must supply real macros with the same footprint and pins.
 - Function. The bench, the scan shift and the gate simulations use our behavioural models of the two SRAMs.
 
+Abstract of the top
+===================
+
+The chip places ``lpf_top`` from its own abstract, a LEF and a Liberty view at each corner, all written from the routed
+top. ``make top-lef`` and ``make top-views-lib`` write and check them in ``build/top_lef`` and ``build/top_views``, and
+``make handoff`` takes them into ``abstract`` only when their checks pass. Each check has a failing case of its own
+(``make top-lef-bad``, ``make top-views-lib-bad``).
+
+LEF
+---
+
+``scripts/top_lef.tcl`` writes the LEF from the routed database and the committed bump map. We write it directly
+rather than with ``write_abstract_lef``, which covers every layer over the whole die, M7 included, leaves no opening at
+the pins and gives the supply as whole straps.
+
+================ =========================================================================================================
+Item             In the abstract
+================ =========================================================================================================
+Macro            ``CLASS BLOCK``, ``SIZE 290.304 BY 345.600``, ``ORIGIN 0 0``. There is no ``SYMMETRY``, so the macro is
+                 placed in R0 only, because a mirror would move the mesh stripes off the chip's mesh tracks.
+Signal pins      679 pins, each with the shape, layer and direction of its port in the routed top (304 on M4, 159 on M5,
+                 216 on M6). ``clk`` and ``ring_clk`` have ``USE CLOCK``.
+Supply pins      ``VDD`` and ``VSS`` on M9 only. Each bump of the map has one pin shape on every M9 strap of its net under
+                 its pad, the strap over the 16 um of the bump's source points. There are 30 shapes for the 30 VDD
+                 bumps and 70 for the 42 VSS bumps.
+M1 to M3, M8     One rectangle over the die.
+M4 to M6         The die, less an opening at each signal pin on its own layer, the pin grown by 0.072 um (the widest
+                 spacing in the layer's table).
+M7               47 rectangles, one between each pair of mesh stripes, with ``DESIGNRULEWIDTH 0.032``. The 48 stripes
+                 are left open.
+M9               The die and the 9 nm by which the M9 straps reach past the north and south edges, less an opening
+                 of 1.0 um around each supply pin shape.
+================ =========================================================================================================
+
+Stripe i is open from x = 6.144 i - 0.032 um to 6.144 i + 2.048 um, which is half a wire width plus the minimum
+spacing beyond its outermost tracks. The first stripe starts at the west edge and the last one (24 tracks) runs from
+288.736 um to the east edge. The M7 obstruction is given a design rule width of 0.032 um, because the layer's table
+asks 0.072 um of space next to metal wider than 0.033 um, which would cost the mesh a track on each side of every
+stripe. Our own wider M7 metal (supply columns and their via landings) lies at least 0.416 um from any mesh track.
+
+``scripts/check_top_lef.py`` reads the abstract back with the kit's tech LEF in an OpenROAD session and compares it
+with the routed top.
+
+============================================================== ==================================================
+Check                                                          Closing build of commit 8df9b9b
+============================================================== ==================================================
+Reads back with the tech LEF                                   0 errors, 0 warnings
+Signal pins: names, direction and use, layer and shape         679 of 679 each, on the die edge
+Supply pins on the routed top's M9 straps of their net         100 of 100 shapes
+Supply pins under every bump of the map, and only there        VDD 300 of 300 source points, VSS 700 of 700
+Pins clear of the obstructions on their layer by its spacing   681 of 681
+Mesh tracks from ``MESH_PERIOD`` and ``MESH_TRACKS``           1,528 of 4,536 in 48 stripes, as the routed top
+                                                               reserves them
+Mesh tracks free over the whole die height                     1,528 of 1,528
+Other M7 tracks blocked over the whole die height              3,008 of 3,008
+M1 to M6, M8 and M9 covered except at pin openings             0 um2 open elsewhere
+Routed metal under an obstruction or its own pin's opening     every shape on M1 to M9
+============================================================== ==================================================
+
+A track is free when a minimum-width wire along it over the whole die height keeps the spacing of the layer's table
+from every M7 obstruction, taken at its design rule width. The failing case with M7 covered over the whole die reads
+0 of 1,528 mesh tracks free, and the case with ``req_data[0]`` moved one M5 track east misses on its shape, its
+clearance and 0.015 um2 of M5 left open.
+
+The abstract leaves out antenna figures (every signal port connects to one buffer and nothing else), cut and implant
+layers, and the 38 short M7 supply pins that the routed database marks at the south edge over row 3. The supply pins
+follow our own bump map, so a different bump plan from the chip needs the abstract to be written again. We routed five
+nets across a die holding one instance with OpenROAD's router as a trial, and each crossed on mesh tracks with no
+violation. The chip's own router has not been tried.
+
+Liberty
+-------
+
+``scripts/top_views.tcl`` writes two views of ``lpf_top`` at each corner (``lpf_top_slow.lib``, ``lpf_top_typ.lib``,
+``lpf_top_fast.lib``, each with a ``_min`` twin). The session loads the design as flat timing does, the routed top
+with the routed partition in all eight places and both SPEF files, with the functional mode's constraints and the
+SRAMs' 10% derate, and runs ``write_timing_model``. Both clocks are in the views. Each input is checked against the
+clock that the interface note gives it, and each output has a clock-to-output arc from its clock.
+
+The views follow the partition's: every number in them is nominal, and the parent derates the arcs by its own
+on-chip variation, except the input checks, which carry ours.
+
+- ``write_timing_model`` leaves the SDC's derates out of the input checks. We write each setup and hold constraint
+  again from the derated paths with the partition's rule, after the same rule without derates has given
+  ``write_timing_model``'s own figures within 0.01 ps. The rule takes each input's clock from the view. The two resets
+  are bounded by a maximum delay that ignores clock latency, so their constraints come from that bound alone.
+- ``write_timing_model`` gives each output one clock-to-output arc, close to the late path, which a parent would also
+  use for hold. Each table is therefore moved by a constant, so that at the budgeted 10 fF plus the view's own pin
+  capacitance the 5% derate gives the flat session's late arrival in the main view and its early arrival in the
+  ``_min`` view. The parent must read the ``_min`` view for hold (``read_liberty -min``, or its tool's minimum
+  library), since the main view alone is optimistic at the outputs by up to the spread of the spine's clock tree.
+- Every input keeps the specification's driver (``BUFx2_ASAP7_75t_L``), the clocks included. The chip must time the
+  pins with ideal transitions and no driver of its own, or count its driver against the specification's.
+
+``scripts/top_view_check.tcl`` times each corner's views alone in a wrapper that holds one instance, every port wired
+straight through, against the port budgets that the same session writes from the ideal edge (each budget plus this
+corner's clock arrival at its reference register). The worst setup and hold slack of each port group must come within
+1 ps, or 1% of the flat slack where that is larger, of the flat session's figure with the same constraints. A group
+that has no constrained path fails unless the functional mode removes the path on purpose (scan ports, ``scan_en`` and
+the resets' hold).
+
+On the closing build of commit 8df9b9b every group's slack in the views came within 0.01 ps of the flat figure below,
+at all three corners, in functional mode.
+
+============================== ====== ============ ============ ============
+Ports                          Check  SS           TT           FF
+============================== ====== ============ ============ ============
+``slice_``                     setup  +350.07 ps   +450.98 ps   +502.11 ps
+``slice_``                     hold   +87.68 ps    +52.75 ps    +29.04 ps
+``cpl_``                       setup  +310.49 ps   +396.45 ps   +441.80 ps
+``cpl_``                       hold   +44.28 ps    +34.43 ps    +25.03 ps
+``req_ready``                  setup  +157.22 ps   +286.19 ps   +355.68 ps
+``req_ready``                  hold   +59.78 ps    +44.11 ps    +31.60 ps
+``req_valid``, ``req_data``    setup  +347.91 ps   +418.41 ps   +457.11 ps
+``req_valid``, ``req_data``    hold   +96.83 ps    +60.34 ps    +42.04 ps
+``ring_in_``                   setup  +2,691.73 ps +2,772.09 ps +2,814.99 ps
+``ring_in_``                   hold   +40.96 ps    +28.45 ps    +22.10 ps
+``ring_id``                    setup  +2,374.13 ps +2,534.09 ps +2,620.43 ps
+``ring_id``                    hold   +195.06 ps   +138.01 ps   +105.99 ps
+``ring_out_``                  setup  +2,721.28 ps +2,797.02 ps +2,826.64 ps
+``ring_out_``                  hold   +116.45 ps   +81.61 ps    +61.60 ps
+``rst_n``                      setup  +1,174.01 ps +1,175.63 ps +1,175.49 ps
+``ring_rst_n``                 setup  +4,977.93 ps +4,985.76 ps +4,989.18 ps
+============================== ====== ============ ============ ============
+
+The figures count from the mean register arrival over both levels, as flat timing's budgets do, so they differ by a few
+ps from the top's own sign-off, which counts from the spine's registers.
+
+The failing cases at SS must miss on the expected lines. ``write_timing_model``'s own view, before the input checks
+are rewritten, reads the ``slice_`` inputs' hold at 122.11 ps against 87.68 ps. The views with both hold constraints of
+``cpl_pid[4]`` lowered by 5 ps read 49.28 ps against 44.28 ps. The late view read for hold as well reads the ``req_``
+outputs' hold at 114.14 ps against 96.83 ps.
+
+The views model the functional mode only. ``clk`` and ``ring_clk`` are asynchronous and have no arc between them, the
+scan ports have no arc and ``scan_en`` no check. Each constraint is a single value, so it holds for the
+specification's driver only, and every arc through a stride table or tag bank rests on the SRAMs' typical-only views,
+so those figures are estimates.
+
 Hand-off
 ========
 
@@ -444,8 +582,8 @@ Folder        Holds
 ``gds``       the merged GDS of the top, which holds the partition's layout, and the partition's own GDS
 ``netlist``   both levels as routed, each again with supply pins, and a flat netlist of the top and one ``lpf_slice``
               module that all eight instances share
-``abstract``  the partition's LEF, its Liberty views at the slow, typical and fast corners, its pin order and its port
-              budgets as SDC
+``abstract``  the top's LEF and its late and early Liberty views at the slow, typical and fast corners, and the
+              partition's LEF, its Liberty views at the same corners, its pin order and its port budgets as SDC
 ``spef``      the sign-off's parasitics of both levels at SS, TT and FF, the partition's to be read once for every
               instance (``read_spef -path u_slice_K``)
 ``sdc``       each level in each mode at SS and at FF, standalone
@@ -458,8 +596,6 @@ ideal clock edge, so each file holds at its own corner only. At SS, for example,
 959.5 ps and their minimum of 0 becomes 429.7 ps in the closing build's hand-off. The sign-off extracts one RC corner,
 so its three SPEF files are the same.
 
-No abstract of ``lpf_top`` itself is handed over. Its outline, ports and the stripes left to the mesh are given in
-these notes and in its GDS.
 
 Open items
 ==========

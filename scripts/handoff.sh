@@ -12,6 +12,8 @@ views="build/flow/lpf_slice/views/$slice_variant"
 signoff="${SIGNOFF_RUNS:-build/signoff}"
 flat="${FLAT_WORK:-build/flat}"
 budgets="${BUDGET_WORK:-build/budgets}"
+top_lef="${TOP_LEF_WORK:-build/top_lef}"
+top_views="${TOP_VIEW_WORK:-build/top_views}"
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
 started=$SECONDS
 
@@ -29,6 +31,8 @@ inputs=(
   "$flat"/{slow,typ,fast}-{func,shift}.log "$flat"/reports/{slow,typ,fast}_{func,shift}_{setup,hold}.rpt
   "$flat"/reports/{slow,typ,fast}_func_skew.txt
   constraints/lpf_top_{func,shift}.sdc constraints/lpf_slice{,_driver,_func,_shift}.sdc
+  "$top_lef"/{lpf_top.lef,check.log} "$top_views"/abstract/lpf_top_{slow,typ,fast}{,_min}.lib
+  "$top_views"/{slow,typ,fast}_check.log
 )
 for file in "${inputs[@]}"; do
   [ -s "$file" ] || fail "missing $file"
@@ -117,6 +121,21 @@ run "$checks/netlist.log" yosys -q -l "$checks/netlist_yosys.log" -p "read_veril
 for view in lpf_slice.lef lpf_slice_{slow,typ,fast}.lib; do
   copy "$views/$view" "$out/abstract/$view" "$flow_slice views"
 done
+
+# TOP ABSTRACT
+# The top's LEF and its early and late Liberty views per corner, as top-lef and top-views-lib wrote and checked them
+grep -qE "^TOP LEF CHECK: PASS$" "$top_lef/check.log" || fail "$top_lef/check.log does not pass"
+copy "$top_lef/lpf_top.lef" "$out/abstract/lpf_top.lef" "top abstract $top_lef, checked against $top/6_final.odb"
+cp "$top_lef/check.log" "$checks/top_lef_check.log"
+for corner in slow typ fast; do
+  grep -qE "^[A-Z]{2} TOP VIEW CHECK PASS$" "$top_views/${corner}_check.log" \
+    || fail "$top_views/${corner}_check.log does not pass"
+  for view in lpf_top_$corner.lib lpf_top_${corner}_min.lib; do
+    copy "$top_views/abstract/$view" "$out/abstract/$view" "top views $top_views, checked against flat timing"
+  done
+  cp "$top_views/${corner}_check.log" "$checks/lpf_top_${corner}_view_check.log"
+done
+echo "handoff: top abstract, LEF and Liberty at SS, TT and FF, their checks passing"
 
 # PARASITICS
 # The sign-off extracts once a corner. Flat timing read the flow's SPEF, so each sign-off SPEF must equal it apart

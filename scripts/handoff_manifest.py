@@ -62,9 +62,13 @@ for summary in sorted(glob.glob(os.path.join(out, "flat", "*_summary.txt"))):
     verdict = [line.strip() for line in open(summary) if "FLAT TIMING" in line]
     flat.append(verdict[-1] if verdict else f"{os.path.basename(summary)} without a verdict")
 checks = []
-for log, pattern in (("pin_order.log", r"^pin_order: (PASS|MISS.*)$"), ("gds.log", r"^handoff_gds: (PASS|MISS.*)$")):
+for log, pattern in (("pin_order.log", r"^pin_order: (PASS|MISS.*)$"), ("gds.log", r"^handoff_gds: (PASS|MISS.*)$"),
+                     ("top_lef_check.log", r"^TOP LEF CHECK: (PASS|FAIL.*)$"),
+                     ("lpf_top_slow_view_check.log", r"^SS TOP VIEW CHECK (PASS|MISS.*)$"),
+                     ("lpf_top_typ_view_check.log", r"^TT TOP VIEW CHECK (PASS|MISS.*)$"),
+                     ("lpf_top_fast_view_check.log", r"^FF TOP VIEW CHECK (PASS|MISS.*)$")):
     found = [re.match(pattern, line) for line in open(os.path.join(out, "checks", log))]
-    checks.append(f"{log.split('.')[0]} {next((match.group(1) for match in found if match), 'no verdict')}")
+    checks.append(f"{log.split('.')[0].replace('_check', ' check')} {next((match.group(1) for match in found if match), 'no verdict')}")
 read_back = sorted(glob.glob(os.path.join(out, "checks", "*.check.log")))
 passed = sum(1 for log in read_back if any(line.rstrip().endswith(": PASS") for line in open(log)))
 checks.append(f"SDC read back alone {passed} of {len(read_back)} PASS")

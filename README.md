@@ -104,9 +104,10 @@ failing on bad inputs), and runs the early sign-off of both levels. Other target
 | Command | Does |
 | --- | --- |
 | `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets and the hand-off (about two and a half hours at 10 threads) |
-| `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off and flat timing, without building them: merged GDS, flat and per-level netlists, the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
+| `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off, flat timing and the top's abstract, without building them: merged GDS, flat and per-level netlists, the top's abstract (LEF, late and early Liberty per corner), the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
+| `make top-lef`, `make top-views-lib` | the top's LEF and its Liberty views at SS, TT and FF from the routed top, each checked against the routed database or flat timing |
 | `make bench`, `make mutants` | the bench and the mutation check at both levels |
-| `make flat-timing` | flat timing across both levels at SS and FF in both modes, with the skew at partition port registers per row |
+| `make flat-timing` | flat timing across both levels at SS, TT and FF in both modes, with the skew at partition port registers per row |
 | `make latency-gates` | the bench's latency test on the routed top with the routed partition in all eight places |
 | `make scan-shift`, `make top-scan-shift` | scan shift through every chain of the partition and of the top |
 | `make reset-x` | the four-state reset simulation |
