@@ -11,10 +11,12 @@ and M9 carry the supply.
 
 These notes give what the chip needs to place, connect, clock, reset, power and test the block. What is seen at the
 ports and in the configuration registers is specified in the Longboat-PF interface note, and the sizes, budgets and
-clock tree are derived in the Longboat-PF implementation plan. Figures below come from the closing build, which built
-both levels from RTL to GDS in a clean checkout of commit 8df9b9b (run record Closing build of commit 8df9b9b), unless a
-line says otherwise. Its sign-off reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, and flat timing across
-both levels closes at SS and FF in both modes, with at least 14.9 ps of hold at FF.
+clock tree are derived in the Longboat-PF implementation plan. These notes describe release 1.0.1, the design of commit
+550c288. Figures below come from the closing build of commit 8df9b9b (run record Closing build of commit 8df9b9b),
+unless a line says otherwise. The closing run of release 1.0.1 built both levels again from RTL to GDS in a clean
+checkout of commit 550c288, and its netlists, views and every figure came out the same (run record Closing run of
+release 1.0.1). Both runs read ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, and flat timing across both
+levels closes at SS, TT and FF in both modes, with at least 14.9 ps of hold at FF.
 
 Outline
 =======
@@ -131,8 +133,8 @@ Slack at the ports
 
 The worst slack of each group across both levels follows. The slacks were read for these notes in sessions that load
 the routed databases and extracted parasitics as the flat timing session (``scripts/flat_timing.tcl``) does, on the
-closing build of commit 8df9b9b, grouped by port. No run record keeps them per group. Setup is at SS and hold at SS
-and FF, in functional mode.
+closing build of commit 8df9b9b, grouped by port. ``make top-views-lib`` now writes the same figures per group at SS,
+TT and FF, and they are given under Abstract of the top. Setup is at SS and hold at SS and FF, in functional mode.
 
 ================================= =========== ========= ========= ======================================================
 Ports                             Setup, SS   Hold, SS  Hold, FF  Worst hold at FF
@@ -572,9 +574,10 @@ Hand-off
 ========
 
 ``make handoff`` gathers the hand-off into ``build/handoff`` from the routed databases of both levels, their sign-off
-runs and flat timing. It builds nothing and fails on any missing input. On the closing build it gathered 48 files in
-156 seconds at 3 threads, and its own checks passed: the pin order, the merged GDS against the partition's GDS and the
-top's database, and all 12 SDC files read back alone.
+runs, flat timing and the top's abstract. It builds nothing and fails on any missing input or on an abstract whose
+check did not pass. In the closing run of release 1.0.1 it gathered 62 files in 157 seconds at 3 threads,
+and its own checks passed: the pin order, the merged GDS against the partition's GDS and the top's database, and all 12
+SDC files read back alone.
 
 ============= ==========================================================================================================
 Folder        Holds
@@ -603,7 +606,7 @@ Open items
 This list follows the open items of the README and ``signoff/pending``, and must be brought up to date with each
 build.
 
-- The post-route ECO stage found nothing to repair at either level of the closing build (hold 14.9 ps in the
+- The post-route ECO stage found nothing to repair at either level of the closing builds (hold 14.9 ps in the
   partition and 16.2 ps at the top at FF, against its 12 ps threshold). Its repair and routing were run only on copies
   of the closing build's databases with a raised margin, where they kept 99% of the nets' wires and the repair's gain
   (run record Closure trials ahead of the closing build).
@@ -614,5 +617,7 @@ build.
   spine that the plan first asked for.
 - The bump plan is ours. The SRAMs have no layout, their timing and power are estimates, and the power and IR drop
   figures are upper bounds.
+- The top's Liberty views model the functional mode only and hold for the specification's input driver. Its LEF has no
+  antenna figures and follows our own bump map, and it has been tried with OpenROAD's router only.
 
 .. include:: pin_order.rst

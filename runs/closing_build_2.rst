@@ -128,8 +128,9 @@ Hand-off
 --------
 
 ``make handoff`` in make's run: 48 files in 156 s, its own checks passing (pin order, GDS, 12 of 12 SDC read back
-alone, flat netlist elaborated). Its manifest is in runs/closing_build_2_manifest.txt; its commit column names the
-gathering checkout, 8df9b9b with the regenerated port budget tables and the sign-off record in its working tree.
+alone, flat netlist elaborated). Its manifest named the gathering checkout, 8df9b9b with the regenerated port budget tables and
+the sign-off record in its working tree ("with 2 tracked files changed"). It was replaced in runs/ by the manifest of
+the closing run of release 1.0.1 (runs/closing_build_3_manifest.txt), gathered from a clean tree.
 
 Release bars
 ------------
@@ -161,5 +162,5 @@ Not run or not seen
 
 - The ECO's repair and routing ran at neither level, since neither missed its margin. Both were run on copies of this
   build's routed databases with a raised margin (runs/closure_trials.rst, Incremental routing in the ECO).
-- Flat timing at TT was not run.
+- Flat timing at TT was not run in this build. The closing run of release 1.0.1 ran it on the same layout.
 - The partition's recorded sign-off did not compare the locked limits (above); its release run did, and passed.

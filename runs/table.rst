@@ -207,3 +207,23 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 4,766
      - closing_build_2.rst
+   * - Closing run of release 1.0.1, partition (commit 550c288)
+     - lpf_slice
+     - GDS, SIGNOFF PASS
+     - 0 (+21.8)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,205
+     - closing_build_3.rst
+   * - Closing run of release 1.0.1, top (commit 550c288)
+     - lpf_top
+     - GDS, SIGNOFF PASS
+     - 0 (+44.8)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 4,766
+     - closing_build_3.rst

@@ -8,50 +8,55 @@ two request ports. Configuration arrives on an 8-bit daisy-chained ring. The des
 
 ![Routed top](runs/closing2_top.png)
 
-The routed top of the closing build of commit 8df9b9b (runs/closing_build_2.rst): four rows of two partitions, left
-in R0 and right in MY, around the 41.5 um spine. The partition's own picture is in the same record.
+The routed top of release 1.0.1: four rows of two partitions, left in R0 and right in MY, around the 41.5 um spine.
+The picture drawn from the databases of its closing run (runs/closing_build_3.rst) is byte for byte that of the
+closing build of commit 8df9b9b, which is the one kept. The partition's own picture is in the same records.
 
-## Closing build and releases
+## Releases
 
-The closing build built both levels from RTL to GDS with one `make -k -j2 signoff` in a clean clone of commit 8df9b9b,
-without a stop or a step by hand, in about 2 hours 25 minutes (runs/closing_build_2.rst). Both levels sign off on it,
-each recorded in `runs/signoff.csv`, and every own check passes, flat timing at FF included. Commit e18f589, made
-after the clone, changes only the ECO's routing, which ran at neither level of that build; the commits after it change
-documents, run records, generated tables, the sign-off record and the pending list.
+Release 1.0.1 is the design of commit 550c288. Its closing run built both levels from RTL to GDS with one
+`make -k -j2 signoff` in a clean clone of that commit, with `build/` a link to an empty folder under /var/cache,
+without a stop or a step by hand, and then ran the sign-off's release bars on each level (runs/closing_build_3.rst).
+Make's run took 2 hours 4 minutes on the project's build machine (15 cores of an AMD EPYC, 47 GB, running beside it
+only the partition's release run and a CI run), and the time will differ on another machine. Both levels sign off,
+each recorded, and every own check passes, including flat timing at SS, TT and FF and the checks of the top's own
+abstract, whose failing cases fail. The layout of both levels came out as in the closing build of commit 8df9b9b: the
+DEF and netlist of each level are byte for byte the same, the GDS differ only in the dates of their library and
+structure records, and every sign-off figure is equal. Commits after 550c288 change documents, run records and the
+recorded hand-off manifest only.
 
-| Level | Sign-off, closing build of 8df9b9b | Release bars |
-| --- | --- | --- |
-| `lpf_slice` | `SIGNOFF PASS lpf_slice`, 27 passed, recorded | `SIGNOFF PASS lpf_slice`, 29 passed |
-| `lpf_top` | `SIGNOFF PASS lpf_top`, 29 passed, recorded | `SIGNOFF PASS lpf_top`, 30 passed |
+| Release | Design | Build record | Sign-off, recorded | Release bars | Flat hold at FF |
+| --- | --- | --- | --- | --- | --- |
+| 1.0.1 | commit 550c288 | runs/closing_build_3.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.9 ps |
+| 1.0 | commit d061363 | runs/closing_build.rst | `SIGNOFF PASS lpf_slice`, 27 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +4.8 ps, below the plan's 10 ps |
 
-Both levels are signed off, and both pass the sign-off's release bars on the same build (`--release`, run by hand
-after make's run). Open items are listed under Closed and open below; none of them is a sign-off check, and
-`signoff/pending` is empty.
+Release 1.0 missed the plan's 10 ps of hold at FF in flat timing, which the closing build of commit 8df9b9b
+(runs/closing_build_2.rst) closed with derated partition views and a hold margin at the partitions' clock pins. Release
+1.0.1 is that design with a complete hand-off: the top's own LEF and its Liberty views at SS, TT and FF, flat timing at
+TT, a manifest gathered from a clean tree, and a bench that catches top mutant 12.
 
-Release 1.0 is the design of commit d061363, built and signed off in the closing build of runs/closing_build.rst. It
-missed the plan's 10 ps of hold at FF in flat timing (4.8 ps), which the closing build of 8df9b9b closes with derated
-partition views and a hold margin at the partitions' clock pins.
+Open items are listed under Closed and open below. None of them is a sign-off check, and `signoff/pending` is empty.
 
 RTL freeze: the RTL of commit 683061a is frozen, and both levels are built from it. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the closing build of commit 8df9b9b (runs/closing_build_2.rst) unless a row names another run.
-Figures that involve the SRAMs rest on their abstract, typical-only views and are estimates.
+Figures come from the closing run of release 1.0.1 (commit 550c288, runs/closing_build_3.rst) unless a row names
+another run. Figures that involve the SRAMs rest on their abstract, typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained requests per 1,000 cycles | at least 1,900 | 1,999 | bench `workload`, sign-off of both levels |
 | Latency from `slice_` to `req_`, farthest pair included | at most 11 cycles | 9 on every slice, on the routed gates too | bench `latency`; `make latency-gates` |
 | Coverage of lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.3% | sign-off `coverage`, in CI |
-| Mutants caught, all and control | 85% and 70% | partition 93% and 100%, top 90% and 90% | sign-off `mutants`, in CI |
+| Mutants caught, all and control | 85% and 70% | partition 97% and 100%, top 93% and 90% | sign-off `mutants`, in CI |
 | Partition cells | about 24,000 | 23,732 at synthesis, 24,462 routed | sign-off `design` |
 | Spine cells | about 15,000 planned | 31,636 at synthesis (units in the plan) | `make spine-units` |
 | Core clock, partition | 1.176 ns, 5% OCV, 35 ps uncertainty | setup +21.8 ps at SS, hold +14.9 ps at FF | sign-off `slack` |
 | Core clock, top through the partition views | the same | setup +44.8 ps at SS, hold +12.1 ps at FF | sign-off `slack` |
-| Flat timing across both levels, SS and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold +41.0 and +30.0 ps at SS, +14.9 and +14.9 ps at FF | `make flat-timing` |
-| Skew at partition port registers through the hierarchy | within 100 ps | 24.9 to 53.6 ps at SS, 25.9 to 47.6 ps at FF, per row | `make flat-timing` |
+| Flat timing across both levels, SS, TT and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold (functional and shift) +41.0 and +30.0 ps at SS, +28.2 and +23.5 ps at TT, +14.9 and +14.9 ps at FF | `make flat-timing` |
+| Skew at partition port registers through the hierarchy | within 100 ps | 24.9 to 53.6 ps at SS, 25.7 to 50.5 ps at TT, 25.9 to 47.6 ps at FF, per row | `make flat-timing` |
 | Partition utilization after routing | 53% +-1 | 53.2% | `make -C flow slice-floorplan-check SLICE_STAGE=6_final` |
 | Partition outline | about 3:2, at most 9,700 um2 | 117.504 x 81.540 um (1.44), 9,581 um2 | sign-off `goals` |
 | Die | at most 101,600 um2 | 290.304 x 345.600 um, 100,329 um2 | sign-off `goals` |
@@ -61,33 +66,38 @@ Figures that involve the SRAMs rest on their abstract, typical-only views and ar
 | Power at TT on the workload | none set | partition 18.9 mW, top 159.9 mW (estimates) | sign-off `power` |
 | Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,510 flops at the top | `scripts/check_scan_shift.sh` |
 | DRC, LVS and routing | clean | clean at both levels | sign-off |
-| CI | about 20 minutes | 16 steps passed in 11 min 41 s (commit 9261207, machine otherwise idle); 11 min 15 s beside the partition's build and 23 min 10 s beside two sign-off runs on earlier commits | `.ci/run` on clean clones, empty HOME, at nice 10 |
+| Top's own abstract against the routed top and flat timing | none set | LEF: 679 of 679 signal pins, 1,528 of 1,528 mesh tracks free, 3,008 of 3,008 other M7 tracks blocked; Liberty: every port group within 0.01 ps of flat timing at SS, TT and FF | `make top-lef`, `make top-views-lib` |
+| CI | about 20 minutes | 16 steps passed in 11 min 12 s on commit 550c288 beside the closing run's partition build | `.ci/run` on clean clones, empty HOME, at nice 10 |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`), the plan with its derived sizes, hold margin, the spine's units and
 the clock tree as built (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the
-generated pin order and port budgets (`doc/integration.rst`), the full RTL at its specified size, the reference model
-and the self-checking bench, which passes at both levels and catches enough mutants at both. Both levels are signed
-off on one clean build, and flat timing across both levels keeps 10 ps of hold at FF in both modes. The post-route ECO
-stage repairs on the extracted routed database and routes only around what it changed: on copies of the closing
-build's databases it kept 99% of the nets' wires and its repair's gain (runs/closure_trials.rst). The cluster mesh's
-48th M7 stripe at the east edge is reserved and checked. Our own checks (floorplan and utilization, SLVT share, scan
-shift, four-state reset, flat timing, M7 mesh reservation, pin order and port budgets, latency on gates, the derated
-partition views) are each seen to fail on a bad input.
+generated pin order and port budgets and the top's abstract (`doc/integration.rst`), the full RTL at its specified
+size, the reference model and the self-checking bench, which passes at both levels and catches enough mutants at both.
+Both levels are signed off on one clean build, and flat timing across both levels keeps 10 ps of hold at SS, TT and FF
+in both modes. The hand-off holds the top's LEF, with M7 open on the cluster mesh's tracks alone, and its late and
+early Liberty views per corner, each checked against the routed top or flat timing. The post-route ECO stage repairs
+on the extracted routed database and routes only around what it changed: on copies of the closing build's databases
+it kept 99% of the nets' wires and its repair's gain (runs/closure_trials.rst). The cluster mesh's 48th M7 stripe at
+the east edge is reserved and checked. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state
+reset, flat timing, M7 mesh reservation, pin order and port budgets, latency on gates, the derated partition views,
+the top's LEF and Liberty views) are each seen to fail on a bad input.
 
 Open:
 
-- The ECO's repair and routing ran at neither level of the closing build, which left it nothing to repair; it has
-  been run only on copies with a raised margin. Its detailed route still passes over the whole block once (about half
-  an hour at 4 threads).
-- Port-register skew grew to 53.6 ps at SS in row 2 (within the 100 ps bound): routed, the spine's tree came about
+- The ECO's repair and routing ran at neither level of the closing runs, which left it nothing to repair; it has been
+  run only on copies with a raised margin. Its detailed route still passes over the whole block once (about half an
+  hour at 4 threads).
+- Port-register skew is up to 53.6 ps at SS in row 2 (within the 100 ps bound): routed, the spine's tree came about
   40 ps before its estimate at the tree stage, and the H-tree reaches row 2 about 20 ps after row 0.
 - The spine is 31,636 cells against the plan's first estimate of 15,000, placed unfenced; the plan gives its units and
   the reasons.
 - SRAM power, and so the IR drop, rests on the kit's typical-only abstract views; the SRAMs count at their Liberty
   power (2.42 and 4.71 mW), above the specification's 1.2 and 1.8 mW, so the drop is an upper bound.
-- Flat timing at TT has not been run.
+- The top's Liberty views model the functional mode only, and hold for the specification's input driver. Its LEF
+  follows our own bump map, has no antenna figures, and has been tried only with OpenROAD's router. The integration
+  notes list what both leave out.
 
 The mutation survivors left are listed with their reasons in runs/mutants.rst.
 
@@ -103,7 +113,7 @@ failing on bad inputs), and runs the early sign-off of both levels. Other target
 
 | Command | Does |
 | --- | --- |
-| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets and the hand-off (about two and a half hours at 10 threads) |
+| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets, the top's abstract with its failing cases, and the hand-off (2 hours 4 minutes at 10 threads on the build machine named under Releases) |
 | `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off, flat timing and the top's abstract, without building them: merged GDS, flat and per-level netlists, the top's abstract (LEF, late and early Liberty per corner), the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
 | `make top-lef`, `make top-views-lib` | the top's LEF and its Liberty views at SS, TT and FF from the routed top, each checked against the routed database or flat timing |
 | `make bench`, `make mutants` | the bench and the mutation check at both levels |
