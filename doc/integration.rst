@@ -239,10 +239,11 @@ behind a wrapper, and ``scan_en`` opens all of them.
 Resets
 ======
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released
-through a synchronizer of two flops with an asynchronous clear, followed by two plain flops, so either can change at any
-time relative to its clock. The flops behind the synchronizer have synchronous resets, and the domain stays in reset
-until edge 4 after the release, so the clock must run through the release. While a domain is in reset, ``req_valid`` and
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a synchronizer of two flops with an
+asynchronous clear, followed by two plain flops, so either can change at any time relative to its clock. The flops
+behind the synchronizer have synchronous resets. A domain enters reset at the third edge of its clock after the pin
+falls and stays in reset until edge 4 after the release, so the clock must run during assertion and through the
+release. While a domain is in reset, ``req_valid`` and
 ``ring_out_valid`` are 0 and the ``slice_``, ``cpl_`` and ``ring_in_`` inputs are ignored.
 
 In the core domain, edge 1 is the first edge of ``clk`` at which ``rst_n`` is sampled high.

@@ -19,9 +19,9 @@ All ports are on ``clk`` unless the table says otherwise. Bundles of several sli
 Port               Dir  Width    Meaning
 ================== ==== ======== ==========================================================================
 ``clk``            in   1        core clock, 1.176 ns
-``rst_n``          in   1        core reset, active low, asynchronous assertion
+``rst_n``          in   1        core reset, active low, asserted at any time
 ``ring_clk``       in   1        ring clock, 5 ns, asynchronous to ``clk``
-``ring_rst_n``     in   1        ring reset, active low, asynchronous assertion
+``ring_rst_n``     in   1        ring reset, active low, asserted at any time
 ``slice_valid``    in   8        one observed access per slice per cycle, no back-pressure
 ``slice_data``     in   8 x 64   access of slice k in bits 64k+63 to 64k
 ``req_valid``      out  2        request port p holds a request
@@ -88,9 +88,11 @@ any logic but the first stage's decode.
 Reset and start-up
 ------------------
 
-Both resets are asserted asynchronously and released through a synchronizer of two flops followed by two plain flops,
-so that assertion and release both reach the synchronous resets of the domain from a clocked flop. Every other flop
-has a synchronous reset.
+Each reset pin enters a synchronizer of two flops, which the pin clears at once, followed by two plain flops, so that
+assertion and release both reach the synchronous resets of the domain from a clocked flop. Every other flop has a
+synchronous reset. A domain enters reset at the
+third edge of its own clock after its reset pin falls, and its ports work as usual until then, so its clock must run
+while the reset is asserted as well as through the release.
 
 Let edge 1 be the first edge of ``clk`` at which ``rst_n`` is sampled high. Then:
 
@@ -147,8 +149,8 @@ Bits      Field    Meaning
 2:0       accuracy saturating counter, 0 to 7
 ========= ======== ==========================================
 
-Every accepted access updates the entry of its index, whatever its kind. ``cfg_alloc_threshold`` is sampled when the
-access is in stage 2. Let delta be the line address less ``last``,
+Every accepted access updates the entry of its index, whatever its kind. ``cfg_alloc_threshold`` is sampled at edge
+n+1 for an access sampled at edge n. Let delta be the line address less ``last``,
 modulo 2^44, read as a signed number.
 
 - If the entry is invalid or its tag differs, it is replaced by ``{1, tag, line_addr, 0, 0}``.
@@ -163,9 +165,9 @@ passes when the updated accuracy is at least ``cfg_alloc_threshold`` and the upd
 Stream buffers
 ~~~~~~~~~~~~~~
 
-There are ``STREAMS`` buffers, 14 in this design. A buffer holds valid, its load's table index (``pc_hash[6:0]``), its PID, the next
-line address expected from the load (``expected``), the stride, the lines issued ahead of ``expected`` (``ahead``, 0
-to 4) and a priority (0 to 7). Its next candidate is ``expected + ahead * stride``, modulo 2^44.
+There are ``STREAMS`` buffers, 14 in this design. A buffer holds valid, its load's table index (``pc_hash[6:0]``), its
+PID, the next line address expected from the load (``expected``), the stride, the lines issued ahead of ``expected``
+(``ahead``, 0 to 4) and a priority (0 to 7). Its next candidate is ``expected + ahead * stride``, modulo 2^44.
 
 A miss or a prefetched hit in stage 3 is compared with ``expected`` of every valid buffer. Plain hits do not take
 part.
@@ -209,7 +211,8 @@ Demand queue
 ~~~~~~~~~~~~
 
 An accepted prefetched hit enters a 4-entry demand queue in stage 3. If the queue held 4 entries at the start of the
-cycle it is dropped, even if the head leaves in that cycle, and ``evt_drop`` is 1 for one cycle.
+cycle it is dropped, even if the head leaves in that cycle, and ``evt_drop`` is 1 for one cycle, the one that begins at
+edge n+3 for an access sampled at edge n.
 
 Tracking tags
 ~~~~~~~~~~~~~
@@ -229,9 +232,10 @@ Bits   Field    Meaning
 
 A line is found when one way of its set is valid with an equal tag. Lines that differ only above bit 34 alias.
 
-One lookup starts a cycle, either the candidate in stage 4 or the head of the demand queue. When both can start they
-take turns, the kind that did not start the previous such contest going first. The candidate goes first after reset.
-The stage-4 register is free in a cycle in which it is empty or its candidate starts a lookup. A lookup starts only when it can finish without stalling:
+One lookup starts a cycle, either the candidate in stage 4 or the head of the demand queue. When both can start, the
+kind that did not start the previous lookup goes first, and the candidate goes first if no lookup has started since
+reset. The stage-4 register is free in a cycle in which it is empty or its candidate starts a lookup. A lookup starts
+only when it can finish without stalling:
 
 - at most three writes are pending or reserved in the 4-entry write buffer at the start of the cycle, since every
   lookup reserves one. Pending writes drain one a cycle, oldest first, when the lookup that starts in that cycle does
@@ -247,8 +251,8 @@ The result of a lookup, one stage later than its start:
 - Candidate found: the candidate is dropped and its credit is free again.
 - Candidate not found: the victim way is written with ``{1, 0, pid, tag}`` and the candidate is sent on ``cand_``.
   The victim is the first invalid way (way 0 first), else the first way with ``used`` set, else the way named by the
-  half's rotating pointer, which then moves to the other way. Evicting a valid way with ``used`` clear sends a useless
-  event with that way's PID.
+  half's rotating pointer, which then moves to the other way. Both rotating pointers name way 0 after reset. Evicting
+  a valid way with ``used`` clear sends a useless event with that way's PID.
 - Demand update, found with ``used`` clear: ``used`` is set, and a useful event is sent with the entry's PID.
 - Demand update found with ``used`` set, or not found: nothing.
 
@@ -259,7 +263,8 @@ Credits
 ~~~~~~~
 
 A partition holds 2 credits after reset. Each candidate sent uses one, and each pulse on ``cand_credit`` returns one.
-The spine returns a credit when it grants or drops the candidate, so a partition never has more than 2.
+The spine returns a credit when it grants or drops the candidate, so a partition never has more than 2. A pulse on
+``cand_credit`` in one cycle frees a credit for lookups that start from two cycles later.
 
 Spine
 -----
@@ -267,8 +272,9 @@ Spine
 Candidate queues and grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition's candidates enter a 2-entry queue in the spine one cycle after they leave the partition. Each cycle
-the grant stage looks at the eight queue heads, in a round-robin order that starts after the partition granted last.
+Each partition's candidates enter a 2-entry queue in the spine one cycle after they leave the partition. Each cycle the
+grant stage looks at the eight queue heads, in a round-robin order that starts after the partition granted last
+(partition 0 first after reset).
 
 - A head whose PID has an in-flight count at or above its quota is dropped, its credit is returned and QUOTA_DROPS
   counts it. Every such head is dropped in the same cycle.
@@ -278,8 +284,8 @@ the grant stage looks at the eight queue heads, in a round-robin order that star
 - The first grant of a cycle goes to the lower-numbered port with room, the second to the other port.
 - A grant raises its PID's in-flight count and the issued count of the epoch, and returns the partition's credit.
 
-Credits are returned on ``cand_credit`` one cycle after the head leaves its queue. The in-flight counts are registered,
-so a grant is seen by the next cycle's check.
+``cand_credit`` is 1 in the cycle after the one in which the head is granted or dropped. The in-flight counts are
+registered, so a grant is seen by the next cycle's check.
 
 ``thr_full`` of a PID is 1 when its in-flight count at the start of the previous cycle was at or above its quota.
 
@@ -296,33 +302,37 @@ Completions
 
 Completions are registered at the port. Each completion lowers its PID's in-flight count by one, saturating at 0, at
 the edge after the one that samples it. Two completions of one PID sampled at one edge lower it by two. A grant and
-completions of one PID applied at one edge add up.
+completions of one PID applied at one edge add up, and the sum saturates at 0.
 
 Drain window
 ~~~~~~~~~~~~
 
-For DRAIN cycles after the spine leaves reset, no grant and no drop is made and every completion sampled in the window
-is dropped and counted in COMPLETION_DROPS. Candidates that arrive in the window wait in their queues. The window ends at the first cycle in
-which the count of cycles since edge 4 reaches the core copy of DRAIN. This keeps completions of requests made before
-a core reset from being charged to new grants.
+For DRAIN cycles after the spine leaves reset, no grant and no drop is made and every completion sampled at an edge that
+ends a cycle of the window is dropped (edges 5 to 1,028 with the default DRAIN) and counted in COMPLETION_DROPS.
+Candidates that arrive in the window wait in their queues. The window ends at the first cycle in which the count of
+cycles since edge 4 reaches the core copy of DRAIN. This keeps completions of requests made before a core reset from
+being charged to new grants.
 
 Counts, epochs and throttling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spine counts per PID, in the current epoch, the issued prefetches (grants), useful events and useless events, each
-saturating at 65,535. An event is counted two cycles after it leaves its partition. Up to eight events a cycle are
-counted.
+saturating at 65,535. An event on ``evt_`` in one cycle counts as an increment of the next cycle. Up to eight events a
+cycle are counted.
 
-An epoch is 2^EPOCH_LOG2 cycles, counted from the spine leaving reset. In the last cycle of an epoch the counts are
-copied to a snapshot, and each live count is loaded with the increment of that same cycle, so nothing is lost at the
-boundary. In the following 16 cycles the spine computes a new level for PID 0 to 15 in turn, from the snapshot:
+An epoch ends with every cycle in which the low EPOCH_LOG2 bits of the count of cycles since edge 4 are all 1, so the
+first epoch starts with the cycle that begins at edge 4 and a new EPOCH_LOG2 takes effect at once. In the last cycle of
+an epoch the counts are copied to a snapshot, and each live count is loaded with the increment of that same cycle, so
+nothing is lost at the boundary. In the following 16 cycles the spine computes a new level for PID 0 to 15 in turn, from
+the snapshot:
 
 - If issued is below MIN_ISSUED, the level moves one step toward 0 (a PID at level 0 stays there). A stopped PID is
   thus tried again.
 - Else the level is 0 if 16 x useful >= ACC_HIGH x issued, 1 if 16 x useful >= ACC_MID x issued, 2 if
   16 x useful >= ACC_LOW x issued, and 3 otherwise.
 
-The whole ``thr_level`` vector changes at once, 17 cycles after the boundary. All levels are 0 after a core reset.
+The whole ``thr_level`` vector changes at once, at the 17th edge after the one that ends the epoch's last cycle. All
+levels are 0 after a core reset.
 
 Ring node
 ---------
