@@ -180,11 +180,16 @@ reads at the same 14.0 ps.
 Clocks
 ======
 
-``clk`` (1.176 ns, 850 MHz) and ``ring_clk`` (5 ns, 200 MHz) are asynchronous to each other, and the chip needs no
-relation between them. In scan shift mode both run at 10 ns on the same ports and stay asynchronous. Each clock has
-35 ps of setup and 8 ps of hold uncertainty, and every corner carries 5% on-chip variation. Signals cross between the
-clocks only through two-flop synchronizers and the configuration handshake, and each crossing is bounded to one core
-period with no hold relation.
+``clk`` (1.176 ns, 850 MHz) and ``ring_clk`` (5 ns, 200 MHz) are asynchronous to each other. The one relation that the
+design needs is that three ``clk`` periods, with a flop's setup and clock-to-output time, be shorter than one
+``ring_clk`` period, and the rated clocks leave 1.47 ns to spare. A ring reset alone needs it. The ring returns its side
+of the configuration handshake to its reset state at a ring edge. By then the core must have loaded the set that the
+ring acknowledged, which it does at the latest three ``clk`` edges after the acknowledgement, and it must have seen the
+ring reset, which it does within three ``clk`` edges, so that the core's side is reset while the ring's side is still
+held in reset. A core reset alone needs no relation between the clocks. In scan shift mode both run at 10 ns on the same
+ports and stay asynchronous. Each clock has 35 ps of setup and 8 ps of hold uncertainty, and every corner carries 5%
+on-chip variation. Signals cross between the clocks only through two-flop synchronizers and the configuration handshake,
+and each crossing is bounded to one core period with no hold relation.
 
 ``clk`` enters on the south edge at the spine's centre. Our own H-tree of ``BUFx12_ASAP7_75t_L`` buffers carries it up
 the spine's centre line to a root midway between rows 1 and 2 (169.8 um above the south edge). Two levels of equal
@@ -261,8 +266,9 @@ Core copy of the configuration equal to the ring registers again within 40 ring 
 ================================================================ ===================================================
 
 The partitions take their ``rst_n`` directly from the last flop of the spine's synchronizer, which is what places the
-first accepted access at edge 262. A core reset alone leaves the ring registers as they were. Requests already taken by
-the mesh stop are not recalled, and their completions fall in the drain window.
+first accepted access at edge 262. A core reset alone leaves the ring registers as they were, and the status registers
+keep the last copy taken before it. Requests already taken by the mesh stop are not recalled, and their completions fall
+in the drain window.
 
 In the ring domain, ring edge 1 is the first edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high. The ring node
 leaves reset after ring edge 4 and then drops every symbol until it samples a cycle with ``ring_in_valid`` at 0. The

@@ -90,7 +90,7 @@ Reset and start-up
 
 Each reset pin enters a synchronizer of two flops, which the pin clears at once, followed by two plain flops, so that
 assertion and release both reach the synchronous resets of the domain from a clocked flop. Every other flop has a
-synchronous reset. A domain enters reset at the
+synchronous reset, except on the core side of the configuration handshake (see Core copy). A domain enters reset at the
 third edge of its own clock after its reset pin falls, and its ports work as usual until then, so its clock must run
 while the reset is asserted as well as through the release.
 
@@ -384,7 +384,8 @@ Number    Name              Bits   Default Meaning
 ========= ================= ====== ======= ==================================================
 
 Status registers are read-only. Each is a copy taken in the core domain and carried to the ring domain, at most 40 ring
-cycles old when it is read. The drop counts wrap at 2^16 and return to 0 at a core reset.
+cycles old when it is read, except that while the core is in reset no copy is taken and they keep the last copy taken
+before it. The drop counts wrap at 2^16 and start again from 0 when the core leaves reset.
 
 ====== ================= ==================================================================
 Number Name              Meaning
@@ -407,6 +408,11 @@ The core uses a copy of registers 0x00 to 0x18, loaded only through a handshake 
 packet is served, and after either domain leaves reset, the whole set is sent again. The core copy equals the ring
 registers within 40 ring cycles of the edge that sampled the last symbol of the write, and every register of the copy
 changes in the same ``clk`` cycle. Until then the old values apply.
+
+The handshake is reset with the ring domain. On the core side its request flop takes the ring's reset through a
+synchronizer on ``clk``, and the status set that it offers, like its two synchronizers, has no reset. A core reset
+alone only keeps it from starting a new exchange, so the core never changes the status set while the ring may be
+taking it.
 
 Latency and throughput
 ----------------------

@@ -385,7 +385,10 @@ Reset
 
 Each clock domain has one reset synchronizer of two flops with an asynchronous clear, followed by two plain flops.
 All other flops have a synchronous reset driven from the second plain flop, so the assertion and the release of a reset
-both leave a clocked flop and are timed. Each partition registers its ``rst_n`` once more. The partitions then clear
+both leave a clocked flop and are timed. The core side of the configuration handshake is the exception. Its request
+flop is reset by the ring's reset through a synchronizer on ``clk``, and its status set and synchronizers have no reset,
+so that a core reset never changes the set while the ring may be taking it. Each partition registers its ``rst_n`` once
+more. The partitions then clear
 their SRAMs for 256 cycles, and the first access is accepted at edge 262 after the release of ``rst_n``.
 
 Power

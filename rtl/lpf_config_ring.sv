@@ -9,7 +9,7 @@ module lpf_config_ring
   input  logic    request,                  // asynchronous
   output logic    acknowledge,
   output config_t transfer,                 // held while acknowledge is 1
-  input  status_t status_hold,              // held by the core while request is 1
+  input  status_t status_hold,              // changes only as request rises
 
   input  config_t ring_config,
   output status_t ring_status

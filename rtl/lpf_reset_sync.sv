@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases two clock edges after the pin, then two more plain stages.
+// Reset synchronizer: the domain's synchronous resets act at the third clock edge after the pin falls.
 module lpf_reset_sync (
   input  logic clk,
   input  logic rst_n_async,

@@ -201,6 +201,7 @@ module lpf_spine
   lpf_config_core u_config_core (
     .clk         (clk),
     .reset       (reset),
+    .ring_reset  (ring_reset),
     .request     (request),
     .acknowledge (acknowledge),
     .transfer    (transfer),

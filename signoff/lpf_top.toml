@@ -43,6 +43,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the spine's plain flops after floorplanning and are stitched into chains 8 to 10 after placement; the RTL ties scan_out[10:8] low"
 
+# CROSSING BENCH
+# The main bench sees only ports. This one adds a monitor bound into the spine that fails a run when either held set
+# of the configuration handshake changes while the other domain may take it.
+[[extra_bench]]
+top = "lpf_top_tb"
+files = ["model/lpf_model_pkg.sv", "tb/lpf_top_tb.sv", "tests/handshake/lpf_crossing_monitor.sv"]
+plusargs = ["+test=core_reset", "+test=ring_reset", "+test=ring"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -61,14 +69,19 @@ from = ["u_spine.u_config_ring.acknowledge*"]
 reason = "Handshake acknowledge from the ring node to the core, taken through a two-flop synchronizer on clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.pipe_n*"]
+reason = "The ring domain's reset, taken through a two-flop synchronizer on clk to reset the core's side of the handshake with the ring's side"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_config_ring.transfer*"]
-reason = "The configuration set is held by the ring while acknowledge is 1, and the core loads it only on the synchronized acknowledge"
+reason = "The configuration set changes only as acknowledge rises or at a ring reset, and the core loads it only on the synchronized acknowledge, within three core periods, before the next ring edge at which a ring reset could change it (Longboat-PF integration notes, section Clocks)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_config_core.status_hold*"]
-reason = "The status set is held by the core while request is 1, and the ring node takes it only on the synchronized request"
+reason = "The status set changes only at the core edge that raises request, when the ring has no earlier request in its synchronizer (after a ring reset, given the clock relation in the Longboat-PF integration notes, section Clocks), and the ring node takes it only on the synchronized request. A core reset neither drops request before the acknowledge nor changes the set"
 
 [[crossing]]
 scheme = "other"

@@ -1490,6 +1490,79 @@ module lpf_top_tb;
     hold[2] = 0;
     wait_rel(1000);
     finish(0);
+    sweep_core_resets();
+    finish(0);
+  endtask
+
+  // Core resets alone, falling at every phase of the status copy. The copy is taken in an exchange that repeats
+  // every six ring cycles and starts again at each core release. Every release is therefore made just after a ring
+  // edge, and every fall is timed from a ring edge a whole number of exchanges later. The first fall comes at
+  // whatever phase the run has reached, and the thirteen after it are two clk cycles apart, 30.6 ns in all.
+  task automatic sweep_core_resets();
+    int          expected;
+    int          count;
+    longint      release_ring_edge;
+    longint      base;
+    longint      fallen;
+    longint      settled;
+    real         fall_time;
+    logic [15:0] value;
+    longint      from_edge, to_edge;
+
+    for (int fall = 0; fall <= 13; fall++) begin
+      expected = model.completion_drops;
+      if (expected == 0)
+        bench_fail("bench: COMPLETION_DROPS is 0 ahead of a core reset");
+
+      // Fall
+      if (fall > 0) begin
+        base = release_ring_edge + 6 * ((ring_edges - release_ring_edge) / 6 + 1);
+        while (ring_edges < base - 1)
+          @(ring_done);
+        wait_edges(2 * fall - 2);
+      end
+      @(core_done);
+      fall_time = $realtime;
+      fallen    = ring_edges;
+      rst_n     = 1'b0;
+
+      // Read in reset
+      while (ring_edges < fallen + 12)
+        @(ring_done);
+      ring_read(REG_COMPLETION_DROPS, value, from_edge, to_edge);
+      if (int'(value) != expected)
+        bench_fail($sformatf("COMPLETION_DROPS reads %0d in core reset %0d from %0.3f ns, expected %0d from before it",
+                             value, fall, fall_time, expected));
+
+      // Release after a ring edge
+      @(ring_done);
+      @(core_done);
+      release_ring_edge = ring_edges;
+      release_edge      = core_edges + 1;
+      rst_n             = 1'b1;
+
+      // Drain window completions, a new count each time
+      count = 2 + fall;
+      for (int k = 0; k < count; k++)
+        inject(5 + k / 2, 13 + k % 2);
+      settled = absolute(5 + (count - 1) / 2 + 4);
+      while (core_edges < settled)
+        @(core_done);
+      expect_drops_settled(settled);
+    end
+  endtask
+
+  // COMPLETION_DROPS once the count is final at the given edge. A copy may be 40 ring cycles old, so a read that
+  // may predate that edge is repeated instead of waiting out the whole age at every core reset.
+  task automatic expect_drops_settled(input longint final_edge);
+    logic [15:0] value;
+    longint      from_edge, to_edge;
+    do begin
+      ring_read(REG_COMPLETION_DROPS, value, from_edge, to_edge);
+      if (int'(value) != model.completion_drops && from_edge > final_edge)
+        bench_fail($sformatf("COMPLETION_DROPS (register %h) reads %0d, expected %0d", REG_COMPLETION_DROPS, value,
+                             model.completion_drops));
+    end while (int'(value) != model.completion_drops);
   endtask
 
   // RUN: ring reset alone in mid-traffic, twice
