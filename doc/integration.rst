@@ -11,23 +11,22 @@ and M9 carry the supply.
 
 These notes give what the chip needs to place, connect, clock, reset, power and test the block. What is seen at the
 ports and in the configuration registers is specified in the Longboat-PF interface note, and the sizes, budgets and
-clock tree are derived in the Longboat-PF implementation plan. These notes describe release 1.1, the design of commit
-93bb545. Figures below come from its closing run, which built both levels from RTL to GDS with ``make signoff`` in a
-clean checkout in 2 h 10 min (run record Closing run of release 1.1), unless a line says otherwise. The partition's
+clock tree are derived in the Longboat-PF implementation plan. These notes describe release 1.2, the design of commit
+2c9d097. Figures below come from its closing run, which built both levels from RTL to GDS with ``make signoff`` in a
+clean checkout in 2 h 52 min (run record Closing run of release 1.2), unless a line says otherwise. The partition's
 layout is the same byte for byte as in release 1.0.1 (its DEF, netlist, LEF and Liberty views), so the partition's
 figures are unchanged from that release, and each names the run it comes from.
 
-Release 1.1 changes the top alone:
-
-- Its hold repair is sized to the losses measured on release 1.0.1, and the routed top holds 996 hold buffers
-  against that release's 7,246.
-- Synthesis maps to LVT alone. 459 of the top's own 33,545 cells are SLVT (1.4%, against 11.8% in release 1.0.1).
-- The leaf buffers of the spine's tree are ``BUFx6f_ASAP7_75t_L``, with no dummy loads.
-- The H-tree's trunk, root and branch nets route at twice the spacing.
-- The flow no longer adds hold margin at the partitions' clock pins.
+Release 1.2 changes the spine's configuration handshake alone. The core side of the handshake is reset with the ring
+domain, and a core reset only stops new exchanges, so that the ring never takes a status set that the core is
+changing (see Clocks and Resets). Release 1.1 before it changed the top's flow: hold repair sized to measured losses,
+synthesis mapped to LVT alone, ``BUFx6f_ASAP7_75t_L`` leaves with no dummy loads in the spine's tree, and the H-tree's
+trunk, root and branch nets at twice the spacing. The routed top of release 1.2 holds 1,034 hold buffers, and 328 of
+its own 32,551 cells are SLVT (1.0%).
 
 The run reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, and flat timing across both levels closes at
-SS, TT and FF in both modes, with at least 14.0 ps of hold at FF.
+SS, TT and FF in both modes, with at least 14.0 ps of hold at FF. Our own check of the top's LEF misses once in this
+run, so release 1.2 has no hand-off (see LEF).
 
 Outline
 =======
@@ -151,31 +150,32 @@ FF.
 ================================= =========== ========= ========= ===================================
 Ports                             Setup, SS   Hold, SS  Hold, FF  Closest hold at FF
 ================================= =========== ========= ========= ===================================
-``slice_valid``, ``slice_data``   +352.5 ps   +57.8 ps  +18.9 ps  ``slice_data[291]`` (``u_slice_4``)
-``cpl_valid``, ``cpl_pid``        +334.2 ps   +76.9 ps  +37.1 ps  ``cpl_pid[4]``
-``req_ready``                     +174.8 ps   +65.9 ps  +30.8 ps  ``req_ready[1]``
-``req_valid``, ``req_data``       +323.1 ps   +121.5 ps +59.5 ps  ``req_data[33]``
-``ring_in_valid``,                +2,661.3 ps +45.9 ps  +25.8 ps  ``ring_in_data[0]``
+``slice_valid``, ``slice_data``   +351.7 ps   +52.2 ps  +17.7 ps  ``slice_data[319]`` (``u_slice_4``)
+``cpl_valid``, ``cpl_pid``        +337.4 ps   +76.9 ps  +36.1 ps  ``cpl_pid[7]``
+``req_ready``                     +165.2 ps   +49.4 ps  +23.1 ps  ``req_ready[0]``
+``req_valid``, ``req_data``       +336.8 ps   +111.1 ps +54.8 ps  ``req_data[4]``
+``ring_in_valid``,                +2,729.7 ps +46.5 ps  +18.0 ps  ``ring_in_valid``
 ``ring_in_data``
-``ring_id``                       +2,256.6 ps +185.5 ps +96.6 ps  ``ring_id[1]``
-``ring_out_valid``,               +2,740.8 ps +125.9 ps +59.3 ps  ``ring_out_data[4]``
+``ring_id``                       +2,379.0 ps +174.4 ps +86.1 ps  ``ring_id[0]``
+``ring_out_valid``,               +2,745.6 ps +124.7 ps +69.0 ps  ``ring_out_data[2]``
 ``ring_out_data``
 ================================= =========== ========= ========= ===================================
 
 Every group holds at FF with more than the 10 ps that the plan's hold margin asks for across both levels. The
-``slice_`` inputs are now the closest group. The flow repairs them to its 14 ps margin alone, where release 1.0.1
-repaired them to 42 ps, so they hold 18.9 ps at FF against that release's 29.0 ps. Their closest path still enters
-row 2 (``u_slice_4``), although the rows are now clocked within a few ps of each other (see Clocks).
+``slice_`` inputs (17.7 ps) and the ring inputs (18.0 ps) are the closest groups. The flow repairs them to its 14 ps
+margin alone. The ring inputs lost up to 23.7 ps from the tree's repair to routing, against the 20 ps allowed for them
+(runs/measurements_1_2.rst). The closest ``slice_`` path enters row 2 (``u_slice_4``), the row clocked latest by a
+few ps (see Clocks).
 
-In shift mode the ``slice_`` inputs hold with 19.4 ps at FF. The scan inputs have +6,366.1 ps of setup at SS and
-+53.0 ps of hold at FF (``scan_in[8]``), and the scan outputs +6,727.0 ps and +53.7 ps (``scan_out[9]``).
+In shift mode the ``slice_`` inputs hold with 17.8 ps at FF. The scan inputs have +6,420.2 ps of setup at SS and
++23.8 ps of hold at FF (``scan_in[8]``), and the scan outputs +6,723.3 ps and +61.7 ps (``scan_out[8]``).
 ``make top-views-shift-lib`` gives every group in shift mode at SS, TT and FF under Abstract of the top.
 
 The top's own sign-off times the partitions through their Liberty views, whose input checks carry the partition's
 derates, and takes the mean arrival over the spine's registers alone. It passes in both modes at every corner, with
-setup +35.4 ps at SS and hold +34.6 ps at SS and +14.0 ps at FF. Its closest hold at FF is no longer at a port but on
-a scan link inside the spine, from ``u_counts.snap_issued[224]`` into ``u_epoch.select_issued[11]``, which flat timing
-reads at the same 14.0 ps.
+setup +19.2 ps at SS and hold +36.5 ps at SS and +12.6 ps at FF. Its closest setup path at SS lies inside the spine,
+from one candidate queue's head into the next queue's tail data. Its closest hold at FF is ``slice_data[319]`` into
+``u_slice_4`` through the partition's derated view, which flat timing reads at 17.7 ps.
 
 Clocks
 ======
@@ -194,14 +194,14 @@ and each crossing is bounded to one core period with no hold relation.
 ``clk`` enters on the south edge at the spine's centre. Our own H-tree of ``BUFx12_ASAP7_75t_L`` buffers carries it up
 the spine's centre line to a root midway between rows 1 and 2 (169.8 um above the south edge). Two levels of equal
 branches reach a tap level with each row's partition ``clk`` pins, and each tap drives its row's two pins over equal
-wires. The trunk, root and branch nets are routed at twice the spacing of each layer, so that the routed branches to
-the upper and the lower rows carry the same coupling. A fifth branch from the root runs through four delay stages to
-the spine buffer, placed 156.2 um above the south edge in the routed database, which drives the spine's own tree. The
-tree builder makes that tree from ``BUFx12_ASAP7_75t_L`` buffers down to 242 leaf buffers of ``BUFx6f_ASAP7_75t_L`` over
-the spine's 3,497 core registers, with no dummy loads. The chain makes the spine's registers about as late as the
-partitions' registers behind their own tree, so that registers on both sides of every partition port stay within
-100 ps through the hierarchy. ``ring_clk`` enters on the north edge and has a tree of its own over its 593 registers,
-which lie from 115 um to 332 um above the south edge.
+wires. The trunk, root and branch nets are routed at twice the spacing of each layer, so that the routed branches to the
+upper and the lower rows carry the same coupling. A fifth branch from the root runs through four delay stages to the
+spine buffer, placed with its origin 154.2 um above the south edge in the routed database, which drives the spine's own
+tree. The tree builder makes that tree from ``BUFx12_ASAP7_75t_L`` buffers down to 240 leaf buffers of
+``BUFx6f_ASAP7_75t_L`` over the spine's 3,499 core registers, with no dummy loads. The chain makes the spine's registers
+about as late as the partitions' registers behind their own tree, so that registers on both sides of every partition
+port stay within 100 ps through the hierarchy. ``ring_clk`` enters on the north edge and has a tree of its own over its
+593 registers, which lie from 115 um to 332 um above the south edge.
 
 The arrivals below were read at SS and FF by ``make measure-top`` on the closing run's routed top with its extracted
 parasitics, early (launch) and late (capture) with the SDC's derates. A partition's registers are its ``clk`` pin
@@ -211,21 +211,21 @@ each partition's first register and the late column its last. The SRAMs' clock p
 =============================== ================= ================= ================= =================
 Clock arrival                   SS, early         SS, late          FF, early         FF, late
 =============================== ================= ================= ================= =================
-Partition ``clk`` pins          213.1 to 216.5 ps 239.6 to 243.5 ps 130.4 to 133.7 ps 146.7 to 150.3 ps
-Partition registers             389.7 to 393.1 ps 456.9 to 460.7 ps 239.8 to 243.1 ps 281.7 to 285.3 ps
-Spine registers on ``clk``      379.3 to 406.2 ps 431.0 to 462.7 ps 228.7 to 247.1 ps 258.9 to 280.6 ps
-Spine registers on ``ring_clk`` 192.8 to 216.7 ps 218.9 to 246.9 ps 116.2 to 132.0 ps 131.3 to 150.0 ps
+Partition ``clk`` pins          214.6 to 219.8 ps 241.4 to 247.2 ps 131.3 to 135.6 ps 147.7 to 152.4 ps
+Partition registers             391.2 to 396.4 ps 458.7 to 464.5 ps 240.7 to 245.0 ps 282.7 to 287.4 ps
+Spine registers on ``clk``      378.2 to 407.0 ps 429.4 to 463.6 ps 228.1 to 248.8 ps 258.5 to 283.4 ps
+Spine registers on ``ring_clk`` 173.6 to 201.2 ps 198.7 to 229.8 ps 101.5 to 125.8 ps 115.7 to 143.1 ps
 =============================== ================= ================= ================= =================
 
-Flat timing (``make flat-timing``) gives the port-register skew through the hierarchy per row at 22.9 to 29.4 ps at SS
-and 24.6 to 28.6 ps at FF. The partition side of each port is the later one, and the skew is largest in row 3.
+Flat timing (``make flat-timing``) gives the port-register skew through the hierarchy per row at 25.0 to 35.2 ps at SS
+and 24.6 to 32.4 ps at FF. The partition side of each port is the later one, and the skew is largest in row 3.
 
-The H-tree's taps now reach the four rows within a few ps of each other after routing. Row 2 is still the latest, but
-only about 3 ps after row 0 at SS and at FF, where release 1.0.1 clocked it about 20 ps after row 0 at SS and 17 ps at
-FF. The two pins of a row lie within 1 ps of each other. The flow's clock tree stage, on estimated wires, put the
-early arrival of all eight pins at 255.2 to 255.5 ps at SS and 153.3 to 153.6 ps at FF. Routed, they arrive 20 to 23 ps
-earlier at FF, and the spine's registers on ``clk`` come about as much earlier (a median of 21.5 to 25.0 ps per 40 um
-band of height), because both hang on the root's net.
+The H-tree's taps reach the four rows within a few ps of each other after routing. Row 2 is the latest, about 4 ps after
+row 0 at SS and at FF, where release 1.0.1 clocked it about 20 ps after row 0 at SS and 17 ps at FF. The two pins of a
+row lie within 1 ps of each other. The flow's clock tree stage, on estimated wires, put the early arrival of all eight
+pins at 255.2 to 255.5 ps at SS and 153.3 to 153.6 ps at FF. Routed, they arrive 18 to 22 ps earlier at FF, and the
+spine's registers on ``clk`` come about as much earlier (a median of 21.7 to 26.0 ps per 40 um band of height), because
+both hang on the root's net.
 
 The mean arrival at our registers is the moment from which every port budget counts. The top's sign-off in the
 closing run measures it as follows.
@@ -233,13 +233,13 @@ closing run measures it as follows.
 ========== ========= ========= ========= ===================================================
 Clock      SS        TT        FF        Skew at the top's port registers, SS
 ========== ========= ========= ========= ===================================================
-clk        417.1 ps  311.3 ps  252.0 ps  14.5 ps over 116 port registers
-ring_clk   218.4 ps  162.3 ps  131.8 ps  11.3 ps over 224 port registers
+clk        418.5 ps  312.5 ps  253.3 ps  16.2 ps over 116 port registers
+ring_clk   197.9 ps  146.6 ps  118.3 ps  13.6 ps over 224 port registers
 ========== ========= ========= ========= ===================================================
 
-These figures are from the report of that sign-off run. The worst clock slew is 51.0 ps at TT against 60 ps, at a
-flop of the ring reset synchronizer (35.4 ps in release 1.0.1). Clock gates are the kit's integrated gating cell
-behind a wrapper, and ``scan_en`` opens all of them.
+These figures are from the report of that sign-off run. The worst clock slew is 32.9 ps at TT against 60 ps, at a flop
+of the ring side of the configuration handshake (51.0 ps in release 1.1). Clock gates are the kit's integrated gating
+cell behind a wrapper, and ``scan_en`` opens all of them.
 
 Resets
 ======
@@ -280,7 +280,11 @@ node in reset passes no symbol, so a ring reset of one cluster stops the chip's 
 The top's sign-off runs the bench on the RTL, and on the synthesized and routed netlists from three random starting
 states and from all ones, and both reset tests pass in each (sign-off of the closing run). The core reset test sends
 accesses at edges 100, 261 and 262 after the first release and after each of two core resets in mid-traffic, and expects
-only the one at edge 262 to be taken and the first request at DRAIN + 6 (DRAIN 400 and 300). The ring reset test resets
+only the one at edge 262 to be taken and the first request at DRAIN + 6 (DRAIN 400 and 300). It then resets the core
+fourteen more times, stepping the reset over a whole exchange of the configuration handshake, and reads
+COMPLETION_DROPS during each reset, which must return the count from before it. The sign-off's coverage and mutation
+checks also run the core reset, ring reset and ring tests with a monitor bound into the spine, which fails when either
+held set of the handshake changes while the other domain may take it. The ring reset test resets
 the ring in the middle of a read packet while symbols keep arriving through the release, again while the ring is idle,
 and once for a single ring edge. The four-state reset simulation (``make reset-x``) shows no control output unknown
 after reset.
@@ -326,7 +330,7 @@ M9                none                                                  supply o
 ================= ===================================================== ===============================================
 
 Over the partitions the top routes on M7 alone, since the partition's abstract covers M1 to M6. The routed top uses
-little M7 for signals (1,557.4 um of 233,872 um of wire, sign-off of the closing run).
+little M7 for signals (1,763.1 um of 231,282 um of wire, sign-off of the closing run).
 
 The chip's cluster mesh passes over the die on M7. The M7 tracks are 0.064 um apart, the first at x = 0.016 um, and in
 every 96 tracks the first 32 belong to the mesh. Stripe i therefore covers x = 6.144 i - 0.016 um to 6.144 i + 2.032 um
@@ -334,10 +338,10 @@ over the full die height, the first one cut at the west edge. They are routing o
 of our wires or straps lies in them. The 4.096 um gap between two stripes is ours, and its centre lies at
 x = 6.144 i + 4.080 um.
 
-Our database blocks 48 stripes (i = 0 to 47, 1,528 of the 4,536 tracks, 33.7%). On the 290.304 um die the last of
-them starts at x = 288.752 um and is cut by the east edge, so it holds 24 tracks. The top floorplan check holds the
-pattern to the east edge. It passed on the closing build of commit 8df9b9b. It is not part of ``make signoff``, and the
-closing run of release 1.1 did not run it. The LEF check of the closing run finds the 1,528 mesh tracks reserved on
+Our database blocks 48 stripes (i = 0 to 47, 1,528 of the 4,536 tracks, 33.7%). On the 290.304 um die the last of them
+starts at x = 288.752 um and is cut by the east edge, so it holds 24 tracks. The top floorplan check holds the pattern
+to the east edge. It passed on the closing build of commit 8df9b9b. It is not part of ``make signoff``, and the closing
+runs of releases 1.1 and 1.2 did not run it. The LEF check of the closing run finds the 1,528 mesh tracks reserved on
 the routed top's M7 and none off the pattern.
 
 The supply columns take part of each gap. A 0.544 um M7 strap blocks about 10 tracks, so a gap with a column keeps
@@ -410,16 +414,16 @@ Sum of both levels                      3%     1.735%   1.123%
 Both levels' drops are from their sign-off in the closing run, the top's with the committed bump map. Each is static,
 from ideal supplies at the level's own pins or bumps.
 
-The routed top draws 158.6 mW on the workload at TT, 151.0 mW of it in the eight partitions. The spine takes the
-other 7.5 mW, 2.4 mW of it in its clock network against 3.3 mW in release 1.0.1. Each partition counts at
-the 18.9 mW of its own sign-off, 14.4 mW of it in its SRAMs. The SRAMs count at their Liberty power (2.42 mW for each
-256x32 and 4.71 mW for the 128x64), above the specification's 1.2 and 1.8 mW, so the power and both drops are
+The routed top draws 158.6 mW on the workload at TT, 151.0 mW of it in the eight partitions. The spine takes the other
+7.5 mW (7.52 mW in the closing run), 2.4 mW of it in its clock network against 3.3 mW in release 1.0.1. Each partition
+counts at the 18.9 mW of its own sign-off, 14.4 mW of it in its SRAMs. The SRAMs count at their Liberty power (2.42 mW
+for each 256x32 and 4.71 mW for the 128x64), above the specification's 1.2 and 1.8 mW, so the power and both drops are
 estimates and upper bounds. Current density was not judged.
 
 Scan
 ====
 
-Every flop except the two with an asynchronous clear in each reset synchronizer is a scan flop of the kit, 23,510 in
+Every flop except the two with an asynchronous clear in each reset synchronizer is a scan flop of the kit, 23,512 in
 all. The top has 11 chains, one for each bit of ``scan_in`` and ``scan_out``. The chain lengths, clocks and
 polarities below were traced and shifted through the routed top of the closing run by ``make top-scan-shift``,
 which passed on every chain. A chain that inverts shifts out the complement of what it shifted in.
@@ -431,8 +435,8 @@ Chain  Ports      Clock    Flops   Inverts  Order from ``scan_in`` to ``scan_out
                                             ``u_slice_6``, 607 flops each
 4 to 7 bit k      clk      2,428   no       partition chain k - 4 of ``u_slice_1``, ``u_slice_3``, ``u_slice_5``,
                                             ``u_slice_7``, 607 flops each
-8      bit 8      clk      1,747   yes      the spine's core flops west of their median
-9      bit 9      clk      1,748   no       the spine's core flops east of their median
+8      bit 8      clk      1,748   no       the spine's core flops west of their median
+9      bit 9      clk      1,749   yes      the spine's core flops east of their median
 10     bit 10     ring_clk 591     yes      the spine's ring-domain flops
 ====== ========== ======== ======= ======== ===================================================================
 
@@ -448,8 +452,8 @@ must be shifted on ``ring_clk``. The constraints define two modes, functional an
 its own.
 
 The flow repairs the links of the chains to its 14 ps hold margin like every other path. ``make measure-top`` counts
-766 of the top's 996 hold buffers on scan shift paths, against 5,810 of 7,246 in release 1.0.1, and the closest hold
-of the spine's chains at FF is 14.0 ps in sign-off and in flat timing.
+818 of the top's 1,034 hold buffers on scan shift paths, against 5,810 of 7,246 in release 1.0.1, and the closest hold
+of the spine's chains at FF is 14.0 ps in flat timing.
 
 What rests on the SRAM views
 ============================
@@ -508,10 +512,10 @@ asks 0.072 um of space next to metal wider than 0.033 um, which would cost the m
 stripe. Our own wider M7 metal (supply columns and their via landings) lies at least 0.416 um from any mesh track.
 
 ``scripts/check_top_lef.py`` reads the abstract back with the kit's tech LEF in an OpenROAD session and compares it
-with the routed top. The LEF that the closing run wrote is the same byte for byte as release 1.0.1's.
+with the routed top. In the closing run of release 1.2 it missed on one line, given below.
 
 ============================================================== ==================================================
-Check                                                          Closing run of release 1.1
+Check                                                          Closing run of release 1.2
 ============================================================== ==================================================
 Reads back with the tech LEF                                   0 errors, 0 warnings
 Signal pins: names, direction and use, layer and shape         679 of 679 each, on the die edge
@@ -523,7 +527,9 @@ Mesh tracks from ``MESH_PERIOD`` and ``MESH_TRACKS``           1,528 of 4,536 in
 Mesh tracks free over the whole die height                     1,528 of 1,528
 Other M7 tracks blocked over the whole die height              3,008 of 3,008
 M1 to M6, M8 and M9 covered except at pin openings             0 um2 open elsewhere
-Routed metal under an obstruction or its own pin's opening     every shape on M1 to M9
+Routed metal under an obstruction or its own pin's opening     every shape on M1 to M9 but one M5 via of
+                                                               ``net2158``, which lies in the opening of
+                                                               ``scan_in[3]`` (MISS)
 ============================================================== ==================================================
 
 A track is free when a minimum-width wire along it over the whole die height keeps the spacing of the layer's table
@@ -574,32 +580,34 @@ corners, in functional mode.
 ============================== ====== ============ ============ ============
 Ports                          Check  SS           TT           FF
 ============================== ====== ============ ============ ============
-``slice_``                     setup  +352.48 ps   +454.02 ps   +507.33 ps
-``slice_``                     hold   +57.77 ps    +36.63 ps    +18.86 ps
-``cpl_``                       setup  +334.15 ps   +412.96 ps   +456.84 ps
-``cpl_``                       hold   +76.92 ps    +51.54 ps    +37.10 ps
-``req_ready``                  setup  +174.85 ps   +300.61 ps   +366.26 ps
-``req_ready``                  hold   +65.92 ps    +43.78 ps    +30.75 ps
-``req_valid``, ``req_data``    setup  +323.09 ps   +400.71 ps   +440.63 ps
-``req_valid``, ``req_data``    hold   +121.48 ps   +81.68 ps    +59.45 ps
-``ring_in_``                   setup  +2,661.26 ps +2,751.49 ps +2,800.28 ps
-``ring_in_``                   hold   +45.94 ps    +35.03 ps    +25.84 ps
-``ring_id``                    setup  +2,256.57 ps +2,453.99 ps +2,564.41 ps
-``ring_id``                    hold   +185.49 ps   +128.31 ps   +96.64 ps
-``ring_out_``                  setup  +2,740.78 ps +2,816.10 ps +2,859.83 ps
-``ring_out_``                  hold   +125.86 ps   +84.24 ps    +59.26 ps
-``rst_n``                      setup  +1,175.02 ps +1,176.62 ps +1,175.69 ps
-``ring_rst_n``                 setup  +4,996.27 ps +4,998.97 ps +4,998.54 ps
+``slice_``                     setup  +351.73 ps   +452.51 ps   +505.72 ps
+``slice_``                     hold   +52.19 ps    +31.80 ps    +17.68 ps
+``cpl_``                       setup  +337.39 ps   +416.74 ps   +458.56 ps
+``cpl_``                       hold   +76.89 ps    +50.52 ps    +36.11 ps
+``req_ready``                  setup  +165.16 ps   +287.17 ps   +356.24 ps
+``req_ready``                  hold   +49.40 ps    +32.27 ps    +23.08 ps
+``req_valid``, ``req_data``    setup  +336.77 ps   +409.28 ps   +448.00 ps
+``req_valid``, ``req_data``    hold   +111.07 ps   +75.06 ps    +54.84 ps
+``ring_in_``                   setup  +2,729.66 ps +2,801.14 ps +2,838.75 ps
+``ring_in_``                   hold   +46.51 ps    +29.57 ps    +17.99 ps
+``ring_id``                    setup  +2,379.03 ps +2,543.37 ps +2,635.11 ps
+``ring_id``                    hold   +174.40 ps   +120.30 ps   +86.08 ps
+``ring_out_``                  setup  +2,745.59 ps +2,809.34 ps +2,837.68 ps
+``ring_out_``                  hold   +124.70 ps   +88.81 ps    +68.99 ps
+``rst_n``                      setup  +1,174.57 ps +1,175.86 ps +1,175.40 ps
+``ring_rst_n``                 setup  +4,984.87 ps +4,990.17 ps +4,992.29 ps
 ============================== ====== ============ ============ ============
 
 The figures count from the mean register arrival over both levels, as flat timing's budgets do, so they differ from
 the top's own sign-off, which counts from the spine's registers alone. The sign-off reads the ``req_`` outputs' setup
-at SS at 314.0 ps, against 323.09 ps here.
+at SS at 326.1 ps, against 336.77 ps here.
 
-The failing cases at SS must miss on the expected lines. ``write_timing_model``'s own view, before the input checks
-are rewritten, reads the ``slice_`` inputs' hold at 85.89 ps against 57.77 ps. The views with both hold constraints of
-``cpl_pid[4]`` lowered by 5 ps read 81.92 ps against 76.92 ps. The late view read for hold as well reads the ``req_``
-outputs' hold at 139.36 ps against 121.48 ps.
+The failing cases at SS must miss on the expected lines. ``write_timing_model``'s own view, before the input checks are
+rewritten, reads the ``slice_`` inputs' hold at 80.68 ps against 52.19 ps. The views with both hold constraints of the
+completion group's closest pin in the build's figures (``cpl_pid[7]``) lowered by 5 ps read the group's hold at 79.39
+ps, at ``cpl_valid[1]``, against 76.89 ps. The check compares each group's worst pin, so a wrong figure at a pin that is
+not its group's worst is not seen. The late view read for hold as well reads the ``req_`` outputs' hold at 127.85 ps
+against 111.07 ps.
 
 In these views ``clk`` and ``ring_clk`` are asynchronous and have no arc between them, ``scan_en`` and the scan inputs
 have no check, and the scan outputs keep ``write_timing_model``'s own arcs, since their paths are false in functional
@@ -629,38 +637,37 @@ slack in the views came within 0.01 ps of the flat figure below, at all three co
 ============================== ====== ============ ============ ============
 Ports                          Check  SS           TT           FF
 ============================== ====== ============ ============ ============
-``slice_``                     setup  +6,648.96 ps +6,749.95 ps +6,802.73 ps
-``slice_``                     hold   +58.29 ps    +37.14 ps    +19.41 ps
-``cpl_``                       setup  +6,690.63 ps +6,768.90 ps +6,812.24 ps
-``cpl_``                       hold   +77.43 ps    +52.06 ps    +37.65 ps
-``req_ready``                  setup  +6,531.32 ps +6,656.55 ps +6,721.67 ps
-``req_ready``                  hold   +66.44 ps    +44.29 ps    +31.30 ps
-``req_valid``, ``req_data``    setup  +6,734.62 ps +6,812.77 ps +6,853.23 ps
-``req_valid``, ``req_data``    hold   +120.96 ps   +81.17 ps    +58.91 ps
-``ring_in_``                   setup  +6,661.26 ps +6,751.49 ps +6,800.28 ps
-``ring_in_``                   hold   +45.94 ps    +35.03 ps    +25.84 ps
-``ring_id``                    setup  +6,256.57 ps +6,453.99 ps +6,564.41 ps
-``ring_id``                    hold   +185.49 ps   +128.31 ps   +96.64 ps
-``ring_out_``                  setup  +6,740.78 ps +6,816.10 ps +6,859.83 ps
-``ring_out_``                  hold   +125.86 ps   +84.24 ps    +59.26 ps
-``rst_n``                      setup  +1,175.02 ps +1,176.62 ps +1,175.69 ps
-``ring_rst_n``                 setup  +4,996.27 ps +4,998.97 ps +4,998.54 ps
-``scan_in``                    setup  +6,366.09 ps +6,447.22 ps +6,498.43 ps
-``scan_in``                    hold   +94.56 ps    +68.67 ps    +53.04 ps
-``scan_out``                   setup  +6,727.04 ps +6,798.32 ps +6,837.41 ps
-``scan_out``                   hold   +106.57 ps   +72.36 ps    +53.66 ps
+``slice_``                     setup  +6,648.40 ps +6,748.57 ps +6,801.08 ps
+``slice_``                     hold   +52.05 ps    +31.87 ps    +17.84 ps
+``cpl_``                       setup  +6,694.07 ps +6,772.79 ps +6,813.92 ps
+``cpl_``                       hold   +76.75 ps    +50.59 ps    +36.27 ps
+``req_ready``                  setup  +6,521.84 ps +6,643.23 ps +6,711.61 ps
+``req_ready``                  hold   +49.26 ps    +32.34 ps    +23.25 ps
+``req_valid``, ``req_data``    setup  +6,748.09 ps +6,821.23 ps +6,860.63 ps
+``req_valid``, ``req_data``    hold   +111.22 ps   +74.98 ps    +54.68 ps
+``ring_in_``                   setup  +6,729.67 ps +6,801.14 ps +6,838.75 ps
+``ring_in_``                   hold   +46.51 ps    +29.57 ps    +17.99 ps
+``ring_id``                    setup  +6,379.03 ps +6,543.37 ps +6,635.11 ps
+``ring_id``                    hold   +174.40 ps   +120.30 ps   +86.08 ps
+``ring_out_``                  setup  +6,745.59 ps +6,809.34 ps +6,837.69 ps
+``ring_out_``                  hold   +124.70 ps   +88.81 ps    +68.99 ps
+``rst_n``                      setup  +1,174.57 ps +1,175.86 ps +1,175.40 ps
+``ring_rst_n``                 setup  +4,984.87 ps +4,990.17 ps +4,992.29 ps
+``scan_in``                    setup  +6,420.15 ps +6,500.78 ps +6,551.17 ps
+``scan_in``                    hold   +48.49 ps    +33.00 ps    +23.79 ps
+``scan_out``                   setup  +6,723.27 ps +6,795.65 ps +6,834.97 ps
+``scan_out``                   hold   +121.68 ps   +82.83 ps    +61.70 ps
 ============================== ====== ============ ============ ============
 
-The closest hold of the chains is at ``scan_in[10]``, the ring chain's input, at SS and TT, and at ``scan_in[8]`` at
-FF. The closest ``scan_out`` hold is at ``scan_out[9]`` at every corner. As in functional mode, every minimum external
-delay is 0 from the mean register arrival given under Clocks, so the chip keeps its own hold margin between one
-engine's ``scan_out`` and the next engine's ``scan_in``.
+The closest hold of the chains is at ``scan_in[8]`` at SS and FF, and the closest ``scan_out`` hold at ``scan_out[8]``.
+As in functional mode, every minimum external delay is 0 from the mean register arrival given under Clocks, so the chip
+keeps its own hold margin between one engine's ``scan_out`` and the next engine's ``scan_in``.
 
 The failing cases at SS must miss on the expected lines. The functional views read against the shift budgets have no
-path at ``scan_in`` (94.56 ps in flat) and read the ``scan_out`` hold at 140.80 ps against 106.57 ps. The shift views
-with both hold constraints of ``scan_in[10]`` lowered by 5 ps read 99.56 ps against 94.56 ps, and the ``slice_``
-inputs still pass. The late shift view read for hold as well reads the ``scan_out`` hold at 122.10 ps against
-106.57 ps.
+path at ``scan_in`` (48.49 ps in flat) and read the ``scan_out`` hold at 157.35 ps against 121.68 ps. The shift views
+with both hold constraints of the closest scan input in the build's figures (``scan_in[8]``) lowered by 5 ps read
+53.49 ps against 48.49 ps, and the ``slice_`` inputs still pass. The late shift view read for hold as well reads the
+``scan_out`` hold at 138.69 ps against 121.68 ps.
 
 The shift views leave out scan capture. ``scan_en`` is held at 1, so neither its change before and after capture nor
 the capture cycle is timed, and the chip must time ``scan_en`` against its own test clocking. The functional crossings
@@ -671,10 +678,11 @@ Hand-off
 ========
 
 ``make handoff`` gathers the hand-off into ``build/handoff`` from the routed databases of both levels, their sign-off
-runs, flat timing and the top's abstract. It builds nothing and fails on any missing input or on an abstract whose
-check did not pass. In the closing run it ran last and gathered 68 files in 125 seconds at 3 threads, and its own
-checks passed: the pin order, the merged GDS against the partition's GDS and the top's database, and all 12 SDC files
-read back alone.
+runs, flat timing and the top's abstract. It builds nothing and fails on any missing input or on an abstract whose check
+did not pass. In the closing run of release 1.1 it ran last and gathered 68 files, and its own checks passed: the pin
+order, the merged GDS against the partition's GDS and the top's database, and all 12 SDC files read back alone. In the
+closing run of release 1.2 it did not run, because the top's LEF check missed, and run by hand it stopped at that check,
+so release 1.2 has no hand-off.
 
 ============= ==========================================================================================================
 Folder        Holds
@@ -694,7 +702,7 @@ Folder        Holds
 ``MANIFEST.txt`` gives the size, checksum, source, run and commit of every file. The handed-off SDC needs no file of
 ours beside it. The reference arrival of the port budgets is written into each delay as a number, counted from the
 ideal clock edge, so each file holds at its own corner only. At SS, for example, the ``slice_`` inputs' 470 ps becomes
-914.1 ps and their minimum of 0 becomes 390.1 ps in the closing run's hand-off. The sign-off extracts one RC corner,
+914.1 ps and their minimum of 0 becomes 390.1 ps in release 1.1's hand-off. The sign-off extracts one RC corner,
 so its three SPEF files are the same.
 
 
@@ -704,16 +712,21 @@ Open items
 This list follows the open items of the README and ``signoff/pending``, and must be brought up to date with each
 build.
 
+- The top's LEF check misses once on release 1.2. A via of ``net2158``, the output of the buffer that carries
+  ``scan_in[3]`` to ``u_slice_0``, lies inside the opening that the check grows around the ``scan_in[3]`` pin by the
+  M5 spacing, so a chip router that reaches that pin could come closer to it than the spacing allows. No hand-off of
+  release 1.2 was gathered.
+- A ring reset alone needs three ``clk`` periods to be shorter than one ``ring_clk`` period (see Clocks).
 - The top's Liberty views model functional mode and scan shift, not scan capture, and hold for the specification's
-  input driver alone.
+  input driver alone. Their check compares each port group's worst pin only.
 - The top's LEF follows our own bump map and has no antenna figures, and it has been tried with OpenROAD's router
   only.
 - The SRAMs have no layout, and their timing and power rest on typical-only abstract views. The power and IR drop
   figures are therefore estimates and upper bounds.
-- The spine is about 32,000 cells (32,120 placed in the closing run), against the plan's first estimate of 15,000, and
-  is placed without the region at the bottom of the spine that the plan first asked for.
-- The post-route ECO stage now repairs the top. In the closing run it found 9.0 ps of hold at FF against its 14 ps
-  margin, inserted 53 hold buffers (64 new or resized cells) and routed 128 nets again. Its detailed route still
-  passes over the whole block once, which took 12 min 57 s at 10 threads.
+- The spine is 33,249 cells at synthesis, against the plan's first estimate of 15,000, and is placed without the
+  region at the bottom of the spine that the plan first asked for.
+- The post-route ECO stage repairs the top. In the closing run it found 10.7 ps of hold at FF against its 14 ps
+  margin, placed 103 new or resized cells and routed 206 nets again, and the sign-off then read 12.6 ps. Its detailed
+  route still passes over the whole block once.
 
 .. include:: pin_order.rst

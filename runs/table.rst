@@ -277,3 +277,23 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 3,205
      - rebuild_1_1.rst
+   * - Closing run of release 1.2, partition (commit 2c9d097)
+     - lpf_slice
+     - GDS, SIGNOFF PASS
+     - 0 (+21.8)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,205
+     - closing_build_5.rst
+   * - Closing run of release 1.2, top (commit 2c9d097)
+     - lpf_top
+     - GDS, SIGNOFF PASS; top LEF check misses once
+     - 0 (+19.2)
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,261
+     - closing_build_5.rst

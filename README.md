@@ -6,13 +6,25 @@ slice and filter candidates against their prefetch-tracking tags. The spine in `
 in-flight prefetches for 16 partition IDs, throttles each ID once an epoch and grants up to two candidates a cycle onto
 two request ports. Configuration arrives on an 8-bit daisy-chained ring. The design holds 8 x 5 = 40 SRAMs.
 
-![Routed top](runs/closing4_top.png)
+![Routed top](runs/closing5_top.png)
 
-The routed top of release 1.1: four rows of two partitions, left in R0 and right in MY, around the 41.5 um spine,
-drawn from the database of its closing run (runs/closing_build_4.rst). The partition's layout is that of release
+The routed top of release 1.2: four rows of two partitions, left in R0 and right in MY, around the 41.5 um spine,
+drawn from the database of its closing run (runs/closing_build_5.rst). The partition's layout is that of release
 1.0.1, whose picture is in runs/closing_build_3.rst.
 
 ## Releases
+
+Release 1.2 is the design of commit 2c9d097. It changes the spine's configuration handshake, so that a core reset
+alone can no longer change the status set while the ring may be taking it: the core side of the handshake is now
+reset with the ring domain, and a core reset only stops new exchanges. A failing test drove the change, and the
+interface note now says what the status registers read while the core is in reset. Its closing run built both levels
+from RTL to GDS with one `make -k -j2 signoff` in a clean clone of that commit (runs/closing_build_5.rst), in 2 hours
+52 minutes with a CI run and measurements beside it. Both levels sign off, each recorded, and flat timing keeps 14.0 ps
+of hold at FF in both modes. Release 1.2 is not complete. Our own check of the top's LEF misses once, because one via of
+a scan input's buffer lies inside the spacing-grown opening of the `scan_in[3]` pin, so make's run stopped short of the
+hand-off and no hand-off of release 1.2 was gathered. The partition's layout is byte for byte that of release 1.1.
+Commits after 2c9d097 change documents, run records, the recorded sign-off figures, the generated port budget table
+and the failing cases of the top's view checks, which now cut the closest pin that the build's own figures name.
 
 Release 1.1 is the design of commit 93bb545. Its closing run built both levels from RTL to GDS with one
 `make -k -j2 signoff` in a clean clone of that commit, as for release 1.0.1, and then ran the release bars on each
@@ -42,6 +54,7 @@ recorded hand-off manifest only.
 
 | Release | Design | Build record | Sign-off, recorded | Release bars | Flat hold at FF |
 | --- | --- | --- | --- | --- | --- |
+| 1.2 | commit 2c9d097 | runs/closing_build_5.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps; top LEF check misses once, no hand-off |
 | 1.1 | commit 93bb545 | runs/closing_build_4.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps |
 | 1.0.1 | commit 550c288 | runs/closing_build_3.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.9 ps |
 | 1.0 | commit d061363 | runs/closing_build.rst | `SIGNOFF PASS lpf_slice`, 27 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +4.8 ps, below the plan's 10 ps |
@@ -53,12 +66,13 @@ TT, a manifest gathered from a clean tree, and a bench that catches top mutant 1
 
 Open items are listed under Closed and open below. None of them is a sign-off check, and `signoff/pending` is empty.
 
-RTL freeze: the RTL of commit 683061a is frozen, and both levels are built from it. A later RTL change needs a reason
+RTL freeze: the RTL of commit 2c9d097 is frozen, and both levels are built from it. It changes the RTL of commit
+683061a in the spine's configuration handshake alone, for a failing test (below). A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the closing run of release 1.1 (commit 93bb545, runs/closing_build_4.rst) unless a row names
+Figures come from the closing run of release 1.2 (commit 2c9d097, runs/closing_build_5.rst) unless a row names
 another run. Figures that involve the SRAMs rest on their abstract, typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -68,24 +82,25 @@ another run. Figures that involve the SRAMs rest on their abstract, typical-only
 | Coverage of lines and branches | 90% | partition 100% and 100%, top 99.7% and 99.3% | sign-off `coverage`, in CI |
 | Mutants caught, all and control | 85% and 70% | partition 97% and 100%, top 93% and 90% | sign-off `mutants`, in CI |
 | Partition cells | about 24,000 | 23,732 at synthesis, 24,462 routed | sign-off `design` |
-| Spine cells | about 15,000 planned | 33,841 at synthesis, mapped to LVT alone (31,636 in release 1.0.1; units in the plan) | sign-off `design`, `make spine-units` |
+| Spine cells | about 15,000 planned | 33,249 at synthesis, mapped to LVT alone (33,841 in release 1.1; units in the plan) | sign-off `design`, `make spine-units` |
 | Core clock, partition | 1.176 ns, 5% OCV, 35 ps uncertainty | setup +21.8 ps at SS, hold +14.9 ps at FF | sign-off `slack` |
-| Core clock, top through the partition views | the same | setup +35.4 ps at SS, hold +14.0 ps at FF | sign-off `slack` |
-| Flat timing across both levels, SS, TT and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold (functional and shift) +34.6 and +34.6 ps at SS, +21.5 and +21.5 ps at TT, +14.0 and +14.0 ps at FF | `make flat-timing` |
-| Skew at partition port registers through the hierarchy | within 100 ps | 22.9 to 29.4 ps at SS, 24.2 to 29.3 ps at TT, 24.6 to 28.6 ps at FF, per row | `make flat-timing` |
+| Core clock, top through the partition views | the same | setup +19.2 ps at SS, hold +12.6 ps at FF | sign-off `slack` |
+| Flat timing across both levels, SS, TT and FF, both modes | hold at least 10 ps (plan) | setup +19.2 ps at SS; hold (functional and shift) +36.5 and +36.5 ps at SS, +22.2 and +22.2 ps at TT, +14.0 and +14.0 ps at FF | `make flat-timing` |
+| Skew at partition port registers through the hierarchy | within 100 ps | 25.0 to 35.2 ps at SS, 24.5 to 33.9 ps at TT, 24.6 to 32.4 ps at FF, per row | `make flat-timing` |
 | Partition utilization after routing | 53% +-1 | 53.2% | `make -C flow slice-floorplan-check SLICE_STAGE=6_final` |
 | Partition outline | about 3:2, at most 9,700 um2 | 117.504 x 81.540 um (1.44), 9,581 um2 | sign-off `goals` |
 | Die | at most 101,600 um2 | 290.304 x 345.600 um, 100,329 um2 | sign-off `goals` |
 | Plain channels between partitions | at most 10 um | 4.86 um | top floorplan check |
-| SLVT share | at most 25% at each level | partition 0.6%, top 1.4% | `slice-vt-check`, `top-vt-check` |
+| SLVT share | at most 25% at each level | partition 0.6%, top 1.0% | `slice-vt-check`, `top-vt-check` |
 | Static IR drop per rail, bump map | 1% partition, 2% top, 3% summed | partition 0.67% and 0.67%, top 1.07% and 0.45%, summed 1.74% and 1.12% (VDD, VSS) | sign-off `ir` |
-| Power at TT on the workload | none set | partition 18.9 mW, top 158.6 mW (estimates) | sign-off `power` |
-| Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,510 flops at the top | `scripts/check_scan_shift.sh` |
+| Power at TT on the workload | none set | partition 18.9 mW, top 158.6 mW, spine 7.52 mW (estimates) | sign-off `power` |
+| Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,512 flops at the top | `scripts/check_scan_shift.sh` |
 | DRC, LVS and routing | clean | clean at both levels | sign-off |
-| Top's own abstract against the routed top and flat timing | none set | LEF: 679 of 679 signal pins, 1,528 of 1,528 mesh tracks free, 3,008 of 3,008 other M7 tracks blocked; Liberty: every port group within 0.01 ps of flat timing at SS, TT and FF, in scan shift too (runs/top_views_shift.rst, on the same build) | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` |
-| CI | about 20 minutes | 16 steps passed in 10 min 12 s on commit 93bb545 beside the closing run's partition build | `.ci/run` on clean clones, empty HOME, at nice 10 |
+| Top's own abstract against the routed top and flat timing | none set | LEF: 679 of 679 signal pins, 1,528 of 1,528 mesh tracks free, 3,008 of 3,008 other M7 tracks blocked, but one M5 via of `net2158` inside the spacing-grown opening of `scan_in[3]`, so the check fails; Liberty: every port group within 0.01 ps of flat timing at SS, TT and FF, in both modes | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` |
+| CI | about 20 minutes | 16 steps passed in 12 min 49 s on commit 2c9d097 beside the closing run's partition build | `.ci/run` on clean clones, empty HOME, at nice 10 |
 
-Release 1.1's targets for the top, against release 1.0.1 (runs/closing_build_3.rst):
+Release 1.1's targets for the top, against release 1.0.1 (runs/closing_build_3.rst). Release 1.2 keeps them, with
+1,034 hold buffers, 328 SLVT cells of 32,551 (1.0%) and a spine of 7.52 mW (runs/measurements_1_2.rst):
 
 | Target | Release 1.1 | Release 1.0.1 | Run |
 | --- | --- | --- | --- |
@@ -105,29 +120,38 @@ Closed: the specification (`doc/interface.rst`), the plan with its derived sizes
 class, the spine's units and the clock tree as built (`doc/plan.rst`), the review table (`doc/design_review.rst`), the
 integration notes with the generated pin order and port budgets and the top's abstract (`doc/integration.rst`), the
 full RTL at its specified size, the reference model and the self-checking bench, which passes at both levels and
-catches enough mutants at both. Both levels are signed off on one clean build, and flat timing across both levels
-keeps 10 ps of hold at SS, TT and FF in both modes. Release 1.1 meets its targets for the top's hold buffers, SLVT
-share and the spine's power, and keeps every other target. The post-route ECO stage ran at the top in the closing run:
-it repaired hold from 9.0 ps at FF with 64 new cells and routed only their 128 nets again. The hand-off holds the
-top's LEF, with M7 open on the cluster mesh's tracks alone, and its late and early Liberty views per corner in
-functional mode and scan shift, each checked against the routed top or flat timing. Our own checks (floorplan and
-utilization, SLVT share, scan shift, four-state reset, flat timing, M7 mesh reservation, pin order and port budgets,
-latency on gates, the derated partition views, the top's LEF and Liberty views) are each seen to fail on a bad input.
+catches enough mutants at both. The configuration handshake keeps its held sets through a reset of either domain: the
+bench's core reset run sweeps a core reset over a whole exchange and reads the status during each reset, and the
+crossing bench binds a monitor into the spine that fails when a held set changes while the other domain may take it.
+Both fail on the RTL before the change and pass on release 1.2. Both levels of release 1.2 are signed off on one clean
+build, and flat timing across both levels keeps 10 ps of hold at SS, TT and FF in both modes. The post-route ECO stage
+ran at the top in the closing run. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state reset,
+flat timing, M7 mesh reservation, pin order and port budgets, latency on gates, the derated partition views, the top's
+LEF and Liberty views) are each seen to fail on a bad input.
 
 Open:
 
-- The ECO's detailed route still passes over the whole block once, 12 min 57 s at 10 threads at the top.
-- The ECO's hold repair reports 53 hold buffers where the database gains 64 instances named hold<N>, none of them in
-  a chain (runs/rebuild_1_1.rst); the cause was not found. The hold buffer count given here is the database's.
-- The H-tree's estimate at the tree stage is 20 to 23 ps later at FF than its routed arrival at every partition pin
-  in the closing run, alike in every row, and the spine's registers move about as much (runs/measurements_1_1.rst).
-  The repair therefore sees the arrivals of the two sides of a port against each other about right, but both late;
-  the estimate itself was not recalibrated.
-- The ring inputs lost up to 24.4 ps of hold from the tree's repair to routing in the closing run, more than the
-  20 ps that their lowered input delay and the flow's margin allow for. They still hold with 25.8 ps at FF.
-- The SLVT cells that the repair placed (1.4% of the top's cells) were not given back to LVT where their paths would
+- The top's LEF check misses once on release 1.2: a via of `net2158`, the output of the buffer that carries
+  `scan_in[3]` to `u_slice_0`, lies inside the opening that the check grows around the `scan_in[3]` pin by the M5
+  spacing (runs/closing_build_5.rst). The routing was not changed, so release 1.2 has no hand-off; release 1.1's
+  hand-off (runs/closing_build_4_manifest.txt) is the last complete one.
+- A ring reset alone relies on three `clk` periods, with a flop's setup and clock-to-output time, being shorter than
+  one `ring_clk` period (integration notes, Clocks). The ring side of the handshake was not changed, and the crossing
+  bench runs at the rated clocks only. The crossing bench counts for coverage and mutants but not at a release, by the
+  sign-off's rule for extra benches.
+- The top's view checks compare each port group's worst pin only, so a wrong figure at another pin of a group is not
+  seen.
+- The post-route ECO at the top repaired FF hold from 10.7 ps to 12.6 ps in release 1.2, short of its 14 ps margin.
+  Its detailed route still passes over the whole block once.
+- The repairs report 961 hold buffers (867 after the tree, 64 at global route, 30 in the ECO) where the routed top
+  holds 1,034 instances named hold<N>; the cause was not found. The count given here is the database's.
+- The H-tree's estimate at the tree stage is 18 to 22 ps later at FF than its routed arrival at every partition pin,
+  and the spine's registers move about as much (runs/measurements_1_2.rst). The estimate was not recalibrated.
+- The ring inputs lost up to 23.7 ps of hold from the tree's repair to routing, more than the 20 ps allowed for them.
+  They still hold with 18.0 ps at FF.
+- The SLVT cells that the repair placed (1.0% of the top's cells) were not given back to LVT where their paths would
   keep their setup margin.
-- The spine is 33,841 cells at synthesis against the plan's first estimate of 15,000, placed unfenced; the plan gives
+- The spine is 33,249 cells at synthesis against the plan's first estimate of 15,000, placed unfenced; the plan gives
   its units and the reasons.
 - SRAM power, and so the IR drop, rests on the kit's typical-only abstract views; the SRAMs count at their Liberty
   power (2.42 and 4.71 mW), above the specification's 1.2 and 1.8 mW, so the drop is an upper bound.
@@ -135,7 +159,9 @@ Open:
   input driver. Its LEF follows our own bump map, has no antenna figures, and has been tried only with OpenROAD's
   router. The integration notes list what both leave out.
 
-The mutation survivors left are listed with their reasons in runs/mutants.rst.
+No script or patch of an ECO or metal change is tied to one layout: the post-route ECO is a stage of every build.
+Open items are not sign-off checks, and `signoff/pending` is empty. The mutation survivors left are listed with their
+reasons in runs/mutants.rst.
 
 ## Use
 
@@ -149,10 +175,10 @@ failing on bad inputs), and runs the early sign-off of both levels. Other target
 
 | Command | Does |
 | --- | --- |
-| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets, the top's abstract with its failing cases, and the hand-off (2 hours 10 minutes at 10 threads for release 1.1 on the build machine named under Releases) |
+| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets, the top's abstract with its failing cases, and the hand-off (2 hours 52 minutes at 10 threads for release 1.2, with a CI run and measurements beside it, on the build machine named under Releases) |
 | `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off, flat timing and the top's abstract, without building them: merged GDS, flat and per-level netlists, the top's abstract (LEF, late and early Liberty per corner in functional mode and scan shift), the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
 | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` | the top's LEF and its Liberty views at SS, TT and FF in functional mode and scan shift from the routed top, each checked against the routed database or flat timing |
-| `make bench`, `make mutants` | the bench and the mutation check at both levels |
+| `make bench`, `make mutants` | the bench and the mutation check at both levels; the mutation and coverage checks of the top also run the crossing bench, the bench's core reset, ring reset and ring runs with a monitor bound into the spine that fails a run when a held set of the configuration handshake changes while the other domain may take it |
 | `make flat-timing` | flat timing across both levels at SS, TT and FF in both modes, with the skew at partition port registers per row |
 | `make latency-gates` | the bench's latency test on the routed top with the routed partition in all eight places |
 | `make scan-shift`, `make top-scan-shift` | scan shift through every chain of the partition and of the top |
@@ -186,4 +212,4 @@ the plain utilities it uses.
 | `signoff/` | sign-off configuration, locked limits, the generated bump map and pending misses |
 | `doc/` | specification, plan, review table, integration notes and the generated pin order and port budgets |
 | `runs/` | run table and records |
-| `tests/` | bad inputs that our own checks must reject, and the benches of the scan and reset checks |
+| `tests/` | bad inputs that our own checks must reject, the benches of the scan and reset checks, and the crossing monitor of the sign-off's crossing bench |
