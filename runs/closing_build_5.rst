@@ -184,7 +184,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit 2c9d097 with a copy of the specification's folder beside it and an empty HOME,
-at nice 10, beside the partition's build: 16 steps passed, none failed, in 12 minutes 49 seconds.
+at nice 10, beside the partition's build: 16 steps passed, none failed, in 12 minutes 49 seconds. The same on commit d2bee59,
+which holds this record, with the machine otherwise idle: 16 passed in 10 minutes 7 seconds.
 
 Not run or not seen
 -------------------

@@ -97,7 +97,7 @@ another run. Figures that involve the SRAMs rest on their abstract, typical-only
 | Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,512 flops at the top | `scripts/check_scan_shift.sh` |
 | DRC, LVS and routing | clean | clean at both levels | sign-off |
 | Top's own abstract against the routed top and flat timing | none set | LEF: 679 of 679 signal pins, 1,528 of 1,528 mesh tracks free, 3,008 of 3,008 other M7 tracks blocked, but one M5 via of `net2158` inside the spacing-grown opening of `scan_in[3]`, so the check fails; Liberty: every port group within 0.01 ps of flat timing at SS, TT and FF, in both modes | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` |
-| CI | about 20 minutes | 16 steps passed in 12 min 49 s on commit 2c9d097 beside the closing run's partition build | `.ci/run` on clean clones, empty HOME, at nice 10 |
+| CI | about 20 minutes | 16 steps passed in 12 min 49 s on commit 2c9d097 beside the closing run's partition build, and in 10 min 7 s on commit d2bee59 | `.ci/run` on clean clones, empty HOME, at nice 10 |
 
 Release 1.1's targets for the top, against release 1.0.1 (runs/closing_build_3.rst). Release 1.2 keeps them, with
 1,034 hold buffers, 328 SLVT cells of 32,551 (1.0%) and a spine of 7.52 mW (runs/measurements_1_2.rst):
