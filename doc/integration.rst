@@ -26,7 +26,7 @@ its own 32,551 cells are SLVT (1.0%).
 
 The run reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, and flat timing across both levels closes at
 SS, TT and FF in both modes, with at least 14.0 ps of hold at FF. Our own check of the top's LEF misses once in this
-run, so release 1.2 has no hand-off (see LEF).
+run, so release 1.2 is not signed off and has no hand-off (see LEF).
 
 Outline
 =======

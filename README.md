@@ -19,10 +19,11 @@ alone can no longer change the status set while the ring may be taking it: the c
 reset with the ring domain, and a core reset only stops new exchanges. A failing test drove the change, and the
 interface note now says what the status registers read while the core is in reset. Its closing run built both levels
 from RTL to GDS with one `make -k -j2 signoff` in a clean clone of that commit (runs/closing_build_5.rst), in 2 hours
-52 minutes with a CI run and measurements beside it. Both levels sign off, each recorded, and flat timing keeps 14.0 ps
-of hold at FF in both modes. Release 1.2 is not complete. Our own check of the top's LEF misses once, because one via of
-a scan input's buffer lies inside the spacing-grown opening of the `scan_in[3]` pin, so make's run stopped short of the
-hand-off and no hand-off of release 1.2 was gathered. The partition's layout is byte for byte that of release 1.1.
+52 minutes with a CI run and measurements beside it. Release 1.2 is not signed off. The sign-off command gave SIGNOFF
+PASS at both levels, each recorded, and flat timing keeps 14.0 ps of hold at FF in both modes, but our own check of the
+top's LEF, one of the checks of make's sign-off run, misses once: one via of a scan input's buffer lies inside the
+spacing-grown opening of the `scan_in[3]` pin. So make's run did not pass, no hand-off of release 1.2 was gathered, and
+the miss stands in `signoff/pending`. The partition's layout is byte for byte that of release 1.1.
 Commits after 2c9d097 change documents, run records, the recorded sign-off figures, the generated port budget table
 and the failing cases of the top's view checks, which now cut the closest pin that the build's own figures name.
 
@@ -54,7 +55,7 @@ recorded hand-off manifest only.
 
 | Release | Design | Build record | Sign-off, recorded | Release bars | Flat hold at FF |
 | --- | --- | --- | --- | --- | --- |
-| 1.2 | commit 2c9d097 | runs/closing_build_5.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps; top LEF check misses once, no hand-off |
+| 1.2, not signed off | commit 2c9d097 | runs/closing_build_5.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed; top LEF check FAIL, 1 miss | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps; no hand-off |
 | 1.1 | commit 93bb545 | runs/closing_build_4.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps |
 | 1.0.1 | commit 550c288 | runs/closing_build_3.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.9 ps |
 | 1.0 | commit d061363 | runs/closing_build.rst | `SIGNOFF PASS lpf_slice`, 27 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +4.8 ps, below the plan's 10 ps |
@@ -64,7 +65,8 @@ Release 1.0 missed the plan's 10 ps of hold at FF in flat timing, which the clos
 1.0.1 is that design with a complete hand-off: the top's own LEF and its Liberty views at SS, TT and FF, flat timing at
 TT, a manifest gathered from a clean tree, and a bench that catches top mutant 12.
 
-Open items are listed under Closed and open below. None of them is a sign-off check, and `signoff/pending` is empty.
+Open items are listed under Closed and open below. The top's LEF check of release 1.2 fails and stands in
+`signoff/pending`; the others are not checks of make's sign-off run.
 
 RTL freeze: the RTL of commit 2c9d097 is frozen, and both levels are built from it. It changes the RTL of commit
 683061a in the spine's configuration handshake alone, for a failing test (below). A later RTL change needs a reason
@@ -123,18 +125,19 @@ full RTL at its specified size, the reference model and the self-checking bench,
 catches enough mutants at both. The configuration handshake keeps its held sets through a reset of either domain: the
 bench's core reset run sweeps a core reset over a whole exchange and reads the status during each reset, and the
 crossing bench binds a monitor into the spine that fails when a held set changes while the other domain may take it.
-Both fail on the RTL before the change and pass on release 1.2. Both levels of release 1.2 are signed off on one clean
-build, and flat timing across both levels keeps 10 ps of hold at SS, TT and FF in both modes. The post-route ECO stage
+Both fail on the RTL before the change and pass on release 1.2. On one clean build of release 1.2 the sign-off command
+passes at both levels, and flat timing across both levels keeps 10 ps of hold at SS, TT and FF in both modes. The post-route ECO stage
 ran at the top in the closing run. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state reset,
 flat timing, M7 mesh reservation, pin order and port budgets, latency on gates, the derated partition views, the top's
 LEF and Liberty views) are each seen to fail on a bad input.
 
 Open:
 
-- The top's LEF check misses once on release 1.2: a via of `net2158`, the output of the buffer that carries
-  `scan_in[3]` to `u_slice_0`, lies inside the opening that the check grows around the `scan_in[3]` pin by the M5
-  spacing (runs/closing_build_5.rst). The routing was not changed, so release 1.2 has no hand-off; release 1.1's
-  hand-off (runs/closing_build_4_manifest.txt) is the last complete one.
+- Release 1.2 is not signed off. The top's LEF check misses once on it: a via of `net2158`, the output of the buffer
+  that carries `scan_in[3]` to `u_slice_0`, lies inside the opening that the check grows around the `scan_in[3]` pin
+  by the M5 spacing (runs/closing_build_5.rst, `signoff/pending`). Nothing in the top's routing keeps other nets out
+  of a pin's opening. Release 1.2 has no hand-off; release 1.1's hand-off (runs/closing_build_4_manifest.txt) is the
+  last complete one.
 - A ring reset alone relies on three `clk` periods, with a flop's setup and clock-to-output time, being shorter than
   one `ring_clk` period (integration notes, Clocks). The ring side of the handshake was not changed, and the crossing
   bench runs at the rated clocks only. The crossing bench counts for coverage and mutants but not at a release, by the
@@ -160,7 +163,8 @@ Open:
   router. The integration notes list what both leave out.
 
 No script or patch of an ECO or metal change is tied to one layout: the post-route ECO is a stage of every build.
-Open items are not sign-off checks, and `signoff/pending` is empty. The mutation survivors left are listed with their
+`signoff/pending` holds the top's LEF check of release 1.2; the other open items are not checks of make's sign-off
+run. The mutation survivors left are listed with their
 reasons in runs/mutants.rst.
 
 ## Use
