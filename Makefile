@@ -349,7 +349,8 @@ port-budgets-bad:
 
 # TOP ABSTRACT
 # The top's LEF for the chip, written from the routed top and its bump map, and its check against that database. The
-# failing cases are the abstract with M7 covered over the whole die, and with req_data[0] moved one M5 track east.
+# failing cases are the abstract with M7 covered over the whole die, with req_data[0] moved one M5 track east, and the
+# abstract checked against a copy of the routed top with another net's via pad inside the opening of scan_in[3].
 .PHONY: top-lef top-lef-bad
 
 TOP_LEF_WORK  ?= build/top_lef
@@ -361,8 +362,8 @@ TOP_LEF_TECH  ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 top_lef_write = LEF_ODB=$(1) LEF_BUMPS=$(TOP_LEF_BUMPS) LEF_FILE=$(2) \
 	openroad -no_init -no_splash -threads 1 -exit scripts/top_lef.tcl
 
-# Abstract, log
-top_lef_check = openroad -python -no_init -no_splash -threads 1 scripts/check_top_lef.py $(1) --top $(TOP_ODB) \
+# Abstract, log, and a routed top other than the build's
+top_lef_check = openroad -python -no_init -no_splash -threads 1 scripts/check_top_lef.py $(1) --top $(or $(3),$(TOP_ODB)) \
 	--bumps $(TOP_LEF_BUMPS) --settings flow/lpf_top/config.mk --tech $(TOP_LEF_TECH) > $(2) 2>&1
 
 top-lef:
@@ -376,9 +377,13 @@ top-lef-bad:
 	$(call top_lef_write,$(TOP_ODB),$(TOP_LEF_CASES)/lpf_top.lef)
 	python3 tests/cases/top_lef_m7_blocked.py $(TOP_LEF_CASES)/lpf_top.lef $(TOP_LEF_CASES)/m7_blocked.lef
 	python3 tests/cases/top_lef_pin_moved.py $(TOP_LEF_CASES)/lpf_top.lef $(TOP_LEF_CASES)/pin_moved.lef "req_data[0]" 0.048
+	openroad -python -no_init -no_splash -threads 1 -exit tests/cases/top_lef_foreign_via.py $(TOP_ODB) \
+		$(TOP_LEF_CASES)/foreign_via.odb "scan_in[3]"
 	$(call top_lef_check,$(TOP_LEF_CASES)/m7_blocked.lef,$(TOP_LEF_CASES)/m7_blocked.log) & blocked=$$!; \
+		$(call top_lef_check,$(TOP_LEF_CASES)/lpf_top.lef,$(TOP_LEF_CASES)/foreign_via.log,$(TOP_LEF_CASES)/foreign_via.odb) & \
+		foreign=$$!; \
 		$(call top_lef_check,$(TOP_LEF_CASES)/pin_moved.lef,$(TOP_LEF_CASES)/pin_moved.log); moved=$$?; \
-		wait $$blocked; test $$? -eq 1 -a $$moved -eq 1
+		wait $$blocked; blocked=$$?; wait $$foreign; test $$blocked -eq 1 -a $$? -eq 1 -a $$moved -eq 1
 	grep -E "^M7 mesh tracks free over the whole die height +0 of 1528 free.* MISS$$" $(TOP_LEF_CASES)/m7_blocked.log
 	grep -E "^Other M7 tracks blocked over the whole die height +3008 of 3008 blocked +pass$$" \
 		$(TOP_LEF_CASES)/m7_blocked.log
@@ -389,6 +394,9 @@ top-lef-bad:
 	grep -E "^M5 obstructed over the die except at pin openings +[0-9]+ rectangles, 0.015 um2 open elsewhere +MISS$$" \
 		$(TOP_LEF_CASES)/pin_moved.log
 	grep -E "^M7 mesh tracks free over the whole die height +1528 of 1528 free.* pass$$" $(TOP_LEF_CASES)/pin_moved.log
+	grep -E "^M5 routed metal under obstructions or its own pin's opening +[0-9]+ shapes, 1 outside \(scan_in\[4\]\) +MISS$$" \
+		$(TOP_LEF_CASES)/foreign_via.log
+	grep -E "^TOP LEF CHECK: FAIL, 1 misses$$" $(TOP_LEF_CASES)/foreign_via.log
 
 # TOP TIMING VIEWS
 # Late and early Liberty views of lpf_top at SS, TT and FF in each mode, each pair written by an sta session of one

@@ -51,6 +51,9 @@ export POST_FLOORPLAN_TCL  = $(LPF_SCRIPTS)/scan_replace.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(LPF_DESIGN)/pdn.tcl
+# Routing obstructions around every signal pin keep other nets' metal out of the openings that the top's abstract
+# leaves there; they are added once the grid is built, so that they shape routing alone
+export POST_PDN_TCL        = $(LPF_DESIGN)/pin_keepouts.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.55
