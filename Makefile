@@ -456,21 +456,18 @@ $(TOP_VIEW_SHIFT_CHECKS): $(TOP_VIEW_WORK)/shift_%_check.log:
 		status=$$?; grep -E "(pass|MISS)$$|^top_view_check|TOP VIEW CHECK" $@; exit $$status
 
 # Three views that must fail the check at SS: write_timing_model's own view before its input checks are derated, the
-# views with the hold constraints of the completion port's closest hold pin lowered by 5 ps, and the late view read for
-# hold as well. The check compares each group's worst pin, so the cut pin is read from the figures of this build. Once
-# it is cut, the group's worst in the view moves to the next pin, up to 5 ps above the flat figure.
+# views with the hold constraints of every completion input lowered by 5 ps, and the late view read for hold as well.
+# The check compares each group's worst pin, so a cut at one pin alone would move the group's worst to another pin,
+# which may lie within the check's 1 ps of the flat figure; the whole group is therefore cut.
 TOP_VIEW_CASES = $(TOP_VIEW_WORK)/cases
-closest_hold   = $(shell awk '$$1 == "$(1)" && $$2 == "hold" {print $$4}' $(2))
-COMPLETION_PIN = $(call closest_hold,completion_in,$(TOP_VIEW_WORK)/lpf_top_slow.figures)
-SCAN_IN_PIN    = $(call closest_hold,scan_in,$(TOP_VIEW_WORK)/lpf_top_shift_slow.figures)
 
 top-views-lib-bad:
 	@mkdir -p $(TOP_VIEW_CASES)
 	test -s $(TOP_VIEW_WORK)/lpf_top_slow_nominal.lib -a -s $(TOP_VIEW_DIR)/lpf_top_slow.lib
 	python3 tests/cases/top_view_hold_cut.py $(TOP_VIEW_DIR)/lpf_top_slow.lib $(TOP_VIEW_CASES)/completion_cut.lib \
-		'$(COMPLETION_PIN)' 5
+		'cpl_valid cpl_pid' 5
 	python3 tests/cases/top_view_hold_cut.py $(TOP_VIEW_DIR)/lpf_top_slow_min.lib $(TOP_VIEW_CASES)/completion_cut_min.lib \
-		'$(COMPLETION_PIN)' 5
+		'cpl_valid cpl_pid' 5
 	$(call top_view_check,slow,$(TOP_VIEW_WORK)/lpf_top_slow_nominal.lib,$(TOP_VIEW_CASES)/nominal.log,$(TOP_VIEW_WORK)/lpf_top_slow_nominal.lib,func); \
 		test $$? -eq 1
 	$(call top_view_check,slow,$(TOP_VIEW_CASES)/completion_cut.lib,$(TOP_VIEW_CASES)/completion_cut.log,$(TOP_VIEW_CASES)/completion_cut_min.lib,func); \
@@ -484,15 +481,15 @@ top-views-lib-bad:
 	grep -E "^SS +request_out +setup .* pass$$" $(TOP_VIEW_CASES)/late_for_hold.log
 
 # Three views that must fail the scan shift check at SS: the functional views, which have no check at the scan inputs
-# and keep write_timing_model's own arcs at the scan outputs, the shift views with the hold constraints of the scan
-# inputs' closest hold pin lowered by 5 ps, and the late shift view read for hold as well
+# and keep write_timing_model's own arcs at the scan outputs, the shift views with the hold constraints of every scan
+# input lowered by 5 ps, and the late shift view read for hold as well
 top-views-shift-lib-bad:
 	@mkdir -p $(TOP_VIEW_CASES)
 	test -s $(TOP_VIEW_DIR)/lpf_top_slow.lib -a -s $(TOP_VIEW_DIR)/lpf_top_shift_slow.lib
 	python3 tests/cases/top_view_hold_cut.py $(TOP_VIEW_DIR)/lpf_top_shift_slow.lib \
-		$(TOP_VIEW_CASES)/shift_scan_in_cut.lib '$(SCAN_IN_PIN)' 5
+		$(TOP_VIEW_CASES)/shift_scan_in_cut.lib scan_in 5
 	python3 tests/cases/top_view_hold_cut.py $(TOP_VIEW_DIR)/lpf_top_shift_slow_min.lib \
-		$(TOP_VIEW_CASES)/shift_scan_in_cut_min.lib '$(SCAN_IN_PIN)' 5
+		$(TOP_VIEW_CASES)/shift_scan_in_cut_min.lib scan_in 5
 	$(call top_view_check,slow,$(TOP_VIEW_DIR)/lpf_top_slow.lib,$(TOP_VIEW_CASES)/shift_functional.log,$(TOP_VIEW_DIR)/lpf_top_slow_min.lib,shift); \
 		test $$? -eq 1
 	grep -E "^SS/shift +scan_in +hold .* no constrained path in the view MISS$$" $(TOP_VIEW_CASES)/shift_functional.log
