@@ -505,6 +505,13 @@ M9               The die and the 9 nm by which the M9 straps reach past the nort
                  of 1.0 um around each supply pin shape.
 ================ =========================================================================================================
 
+No other net of the top has metal in a pin's opening, so the chip's router may bring its own metal to the opening's
+edge. The flow adds routing obstructions one minimum width wide around every signal pin on its layer once the power
+grid is built (``flow/lpf_top/pin_keepouts.tcl``). Two side pieces end on the opening's edges and leave a gap beside
+the pin too narrow for another net's wire. The pin's own track stays open for its own wire up to a cap 0.130 um past
+the pin's end (0.131 um on M6), which is too close for another net's shortest wire to fit between. These obstructions
+are routing keep-outs inside the top and are not part of the abstract.
+
 Stripe i is open from x = 6.144 i - 0.032 um to 6.144 i + 2.048 um, which is half a wire width plus the minimum
 spacing beyond its outermost tracks. The first stripe starts at the west edge and the last one (24 tracks) runs from
 288.736 um to the east edge. The M7 obstruction is given a design rule width of 0.032 um, because the layer's table

@@ -86,7 +86,8 @@ tracks across the spine, takes the rest beside the spine's own logic. As placed 
 cut, with the queues of rows 0 to 2 beside or above it, so the cuts carry mostly the spine's own nets. On the routed top
 (read from its database) the cut above row 3 carries 360 nets (271 between spine cells, 86 to partition pins, 3 to
 ports) and the busiest cut, above row 2, carries 661 (584 between spine cells, 77 to partition pins). The top routes
-without overflow or violations.
+without overflow or violations. Routing obstructions around each signal pin keep other nets out of the opening that
+the top's abstract leaves there (integration notes, LEF).
 
 Spine
 ~~~~~
