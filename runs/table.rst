@@ -297,3 +297,43 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 4,261
      - closing_build_5.rst
+   * - Pin keep-outs, closed frames (top of commit 2c9d097, from its global route)
+     - lpf_top
+     - detailed route stopped after 20 iterations
+     - 
+     - 
+     - 
+     - 0
+     - 223 violations
+     - 
+     - pin_keepout_trials.rst
+   * - Pin keep-outs, side pieces and cap (top of commit 2c9d097, from its global route)
+     - lpf_top
+     - detailed route, 0 violations in 19 min 22 s; top LEF check PASS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - pin_keepout_trials.rst
+   * - Closing run of commit 23f2f9a, partition
+     - lpf_slice
+     - GDS, SIGNOFF PASS
+     - 0 (+21.8)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,205
+     - closing_build_6.rst
+   * - Closing run of commit 23f2f9a, top
+     - lpf_top
+     - GDS, SIGNOFF PASS, top LEF check PASS; a failing case of the view check passed
+     - 0 (+25.7)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,251
+     - closing_build_6.rst

@@ -24,8 +24,11 @@ PASS at both levels, each recorded, and flat timing keeps 14.0 ps of hold at FF 
 top's LEF, one of the checks of make's sign-off run, misses once: one via of a scan input's buffer lies inside the
 spacing-grown opening of the `scan_in[3]` pin. So make's run did not pass, no hand-off of release 1.2 was gathered, and
 the miss stands in `signoff/pending`. The partition's layout is byte for byte that of release 1.1.
-Commits after 2c9d097 change documents, run records, the recorded sign-off figures, the generated port budget table
-and the failing cases of the top's view checks, which now cut the closest pin that the build's own figures name.
+Commit 23f2f9a keeps release 1.2's RTL and puts routing obstructions around every pin of the top, so that no other
+net's metal lies in a pin's opening. Its closing run (runs/closing_build_6.rst) gave SIGNOFF PASS at both levels and
+passed the top's LEF check, but one failing case of the top's view check passed, since it cut one pin of a group whose
+check reads the group's worst pin. Commit 77fcb17 makes the cases cut every pin of the group. Make's sign-off run of
+that design has not yet passed, and the miss stands in `signoff/pending`.
 
 Release 1.1 is the design of commit 93bb545. Its closing run built both levels from RTL to GDS with one
 `make -k -j2 signoff` in a clean clone of that commit, as for release 1.0.1, and then ran the release bars on each
@@ -135,9 +138,10 @@ Open:
 
 - Release 1.2 is not signed off. The top's LEF check misses once on it: a via of `net2158`, the output of the buffer
   that carries `scan_in[3]` to `u_slice_0`, lies inside the opening that the check grows around the `scan_in[3]` pin
-  by the M5 spacing (runs/closing_build_5.rst, `signoff/pending`). Nothing in the top's routing keeps other nets out
-  of a pin's opening. Release 1.2 has no hand-off; release 1.1's hand-off (runs/closing_build_4_manifest.txt) is the
-  last complete one.
+  by the M5 spacing (runs/closing_build_5.rst). Release 1.2 has no hand-off; release 1.1's hand-off
+  (runs/closing_build_4_manifest.txt) is the last complete one. The top's routing now keeps other nets out of every
+  pin's opening (commit 23f2f9a), but make's sign-off run of a commit with that routing has not yet passed
+  (`signoff/pending`).
 - A ring reset alone relies on three `clk` periods, with a flop's setup and clock-to-output time, being shorter than
   one `ring_clk` period (integration notes, Clocks). The ring side of the handshake was not changed, and the crossing
   bench runs at the rated clocks only. The crossing bench counts for coverage and mutants but not at a release, by the
