@@ -68,8 +68,8 @@ Release 1.0 missed the plan's 10 ps of hold at FF in flat timing, which the clos
 1.0.1 is that design with a complete hand-off: the top's own LEF and its Liberty views at SS, TT and FF, flat timing at
 TT, a manifest gathered from a clean tree, and a bench that catches top mutant 12.
 
-Open items are listed under Closed and open below. The top's LEF check of release 1.2 fails and stands in
-`signoff/pending`; the others are not checks of make's sign-off run.
+Open items are listed under Closed and open below. The failing case of the top's view check that passed in the
+closing run of commit 23f2f9a stands in `signoff/pending`; the others are not checks of make's sign-off run.
 
 RTL freeze: the RTL of commit 2c9d097 is frozen, and both levels are built from it. It changes the RTL of commit
 683061a in the spine's configuration handshake alone, for a failing test (below). A later RTL change needs a reason
@@ -167,8 +167,8 @@ Open:
   router. The integration notes list what both leave out.
 
 No script or patch of an ECO or metal change is tied to one layout: the post-route ECO is a stage of every build.
-`signoff/pending` holds the top's LEF check of release 1.2; the other open items are not checks of make's sign-off
-run. The mutation survivors left are listed with their
+`signoff/pending` holds the failing case of the top's view check that passed in the closing run of commit 23f2f9a;
+the other open items are not checks of make's sign-off run. The mutation survivors left are listed with their
 reasons in runs/mutants.rst.
 
 ## Use
