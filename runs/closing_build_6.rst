@@ -48,6 +48,10 @@ post-route ECO::
    ECO: margins missed at slow, fast
    ECO: 112 new or resized cells, 224 nets to route again
 
+The sign-off then read the same setup and hold as the ECO before repair. The next clean run of the same layout shows
+the ECO's detailed route stopping with DRT-1231 and the flow going on unrepaired (runs/closing_build_7.rst); this
+run's ECO log was not read before it was lost.
+
 ``signoff run -j 8 signoff/lpf_top.toml --record`` gave ``SIGNOFF PASS lpf_top``, 29 passed (crossings 9 of 9): setup
 +25.7 ps at SS, hold +10.6 ps at FF, power 158.55 mW at TT (estimate), 33,249 cells at synthesis and 4,251 um2 of
 cell area. The top's release bars had not ended when the machine was replaced.

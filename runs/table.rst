@@ -337,3 +337,23 @@ FF, with ideal clocks before the clock tree. Area is the standard-cell area with
      - 0
      - 4,251
      - closing_build_6.rst
+   * - Closing run of release 1.2.1, partition (commit 3fb1223)
+     - lpf_slice
+     - GDS, SIGNOFF PASS, release bars PASS
+     - 0 (+21.8)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,205
+     - closing_build_7.rst
+   * - Closing run of release 1.2.1, top (commit 3fb1223)
+     - lpf_top
+     - GDS, SIGNOFF PASS, release bars PASS, every own check PASS, hand-off; the ECO's detailed route stopped (DRT-1231), database unrepaired
+     - 0 (+25.7)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,251
+     - closing_build_7.rst

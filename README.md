@@ -6,29 +6,36 @@ slice and filter candidates against their prefetch-tracking tags. The spine in `
 in-flight prefetches for 16 partition IDs, throttles each ID once an epoch and grants up to two candidates a cycle onto
 two request ports. Configuration arrives on an 8-bit daisy-chained ring. The design holds 8 x 5 = 40 SRAMs.
 
-![Routed top](runs/closing5_top.png)
+![Routed top](runs/closing7_top.png)
 
-The routed top of release 1.2: four rows of two partitions, left in R0 and right in MY, around the 41.5 um spine,
-drawn from the database of its closing run (runs/closing_build_5.rst). The partition's layout is that of release
+The routed top of release 1.2.1: four rows of two partitions, left in R0 and right in MY, around the 41.5 um spine,
+drawn from the database of its closing run (runs/closing_build_7.rst). The partition's layout is that of release
 1.0.1, whose picture is in runs/closing_build_3.rst.
 
 ## Releases
 
-Release 1.2 is the design of commit 2c9d097. It changes the spine's configuration handshake, so that a core reset
-alone can no longer change the status set while the ring may be taking it: the core side of the handshake is now
-reset with the ring domain, and a core reset only stops new exchanges. A failing test drove the change, and the
-interface note now says what the status registers read while the core is in reset. Its closing run built both levels
-from RTL to GDS with one `make -k -j2 signoff` in a clean clone of that commit (runs/closing_build_5.rst), in 2 hours
-52 minutes with a CI run and measurements beside it. Release 1.2 is not signed off. The sign-off command gave SIGNOFF
-PASS at both levels, each recorded, and flat timing keeps 14.0 ps of hold at FF in both modes, but our own check of the
-top's LEF, one of the checks of make's sign-off run, misses once: one via of a scan input's buffer lies inside the
-spacing-grown opening of the `scan_in[3]` pin. So make's run did not pass, no hand-off of release 1.2 was gathered, and
-the miss stands in `signoff/pending`. The partition's layout is byte for byte that of release 1.1.
-Commit 23f2f9a keeps release 1.2's RTL and puts routing obstructions around every pin of the top, so that no other
-net's metal lies in a pin's opening. Its closing run (runs/closing_build_6.rst) gave SIGNOFF PASS at both levels and
-passed the top's LEF check, but one failing case of the top's view check passed, since it cut one pin of a group whose
-check reads the group's worst pin. Commit 77fcb17 makes the cases cut every pin of the group. Make's sign-off run of
-that design has not yet passed, and the miss stands in `signoff/pending`.
+Release 1.2.1 is the design of commit 3fb1223, and it is signed off. It has the RTL of release 1.2 and changes the
+top's flow alone: once the power grid is built, routing obstructions around every signal pin keep other nets' metal
+out of the opening that the top's LEF leaves at the pin (integration notes, LEF). Its closing run built both levels
+from RTL to GDS with one `make -k -j2 signoff` in a clean clone of that commit, in 1 hour 57 minutes on a replaced machine of the
+same kind, with a CI run and the partition's release run beside it (runs/closing_build_7.rst). Make's run passed without a stop or a step by
+hand: the sign-off command gave SIGNOFF PASS at both levels, each recorded, every own check passed, the failing cases
+of the top's LEF and view checks failed as they must, and the hand-off was gathered (runs/closing_build_7_manifest.txt,
+gathered again from a clean tree). Both levels then passed the release bars. The partition's views and the top's LEF
+are byte for byte those of release 1.1, so nothing changes for the chip's abstract of the top. In that run the
+post-route ECO's detailed route stopped with an error and the flow went on with the routed database unrepaired, so
+the top's hold at FF is 10.6 ps, its figure before repair (open items below). Commits after 3fb1223 change documents,
+run records, the recorded sign-off figures and the generated port budget table only.
+
+Release 1.2 is the design of commit 2c9d097, and it is not signed off. It changes the spine's configuration
+handshake, so that a core reset alone can no longer change the status set while the ring may be taking it: the core
+side of the handshake is now reset with the ring domain, and a core reset only stops new exchanges. A failing test
+drove the change, and the interface note says what the status registers read while the core is in reset. Its closing
+run (runs/closing_build_5.rst) gave SIGNOFF PASS at both levels, but our own check of the top's LEF, one of the checks
+of make's sign-off run, missed once: a via of a scan input's buffer lies inside the spacing-grown opening of the
+`scan_in[3]` pin. So make's run did not pass and no hand-off of release 1.2 was gathered. Release 1.2.1 replaces it.
+Between the two, the closing run of commit 23f2f9a (runs/closing_build_6.rst) passed the LEF check, but one failing
+case of the top's view check passed, which commit 77fcb17 mended.
 
 Release 1.1 is the design of commit 93bb545. Its closing run built both levels from RTL to GDS with one
 `make -k -j2 signoff` in a clean clone of that commit, as for release 1.0.1, and then ran the release bars on each
@@ -58,6 +65,7 @@ recorded hand-off manifest only.
 
 | Release | Design | Build record | Sign-off, recorded | Release bars | Flat hold at FF |
 | --- | --- | --- | --- | --- | --- |
+| 1.2.1 | commit 3fb1223 | runs/closing_build_7.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed; every own check passes | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +10.6 ps |
 | 1.2, not signed off | commit 2c9d097 | runs/closing_build_5.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed; top LEF check FAIL, 1 miss | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps; no hand-off |
 | 1.1 | commit 93bb545 | runs/closing_build_4.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.0 ps |
 | 1.0.1 | commit 550c288 | runs/closing_build_3.rst | `SIGNOFF PASS lpf_slice`, 28 passed; `SIGNOFF PASS lpf_top`, 29 passed | `SIGNOFF PASS lpf_slice`, 29 passed; `SIGNOFF PASS lpf_top`, 30 passed | +14.9 ps |
@@ -68,8 +76,8 @@ Release 1.0 missed the plan's 10 ps of hold at FF in flat timing, which the clos
 1.0.1 is that design with a complete hand-off: the top's own LEF and its Liberty views at SS, TT and FF, flat timing at
 TT, a manifest gathered from a clean tree, and a bench that catches top mutant 12.
 
-Open items are listed under Closed and open below. The failing case of the top's view check that passed in the
-closing run of commit 23f2f9a stands in `signoff/pending`; the others are not checks of make's sign-off run.
+Open items are listed under Closed and open below. None of them is a check of make's sign-off run, and
+`signoff/pending` is empty.
 
 RTL freeze: the RTL of commit 2c9d097 is frozen, and both levels are built from it. It changes the RTL of commit
 683061a in the spine's configuration handshake alone, for a failing test (below). A later RTL change needs a reason
@@ -77,7 +85,7 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the closing run of release 1.2 (commit 2c9d097, runs/closing_build_5.rst) unless a row names
+Figures come from the closing run of release 1.2.1 (commit 3fb1223, runs/closing_build_7.rst) unless a row names
 another run. Figures that involve the SRAMs rest on their abstract, typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -89,23 +97,24 @@ another run. Figures that involve the SRAMs rest on their abstract, typical-only
 | Partition cells | about 24,000 | 23,732 at synthesis, 24,462 routed | sign-off `design` |
 | Spine cells | about 15,000 planned | 33,249 at synthesis, mapped to LVT alone (33,841 in release 1.1; units in the plan) | sign-off `design`, `make spine-units` |
 | Core clock, partition | 1.176 ns, 5% OCV, 35 ps uncertainty | setup +21.8 ps at SS, hold +14.9 ps at FF | sign-off `slack` |
-| Core clock, top through the partition views | the same | setup +19.2 ps at SS, hold +12.6 ps at FF | sign-off `slack` |
-| Flat timing across both levels, SS, TT and FF, both modes | hold at least 10 ps (plan) | setup +19.2 ps at SS; hold (functional and shift) +36.5 and +36.5 ps at SS, +22.2 and +22.2 ps at TT, +14.0 and +14.0 ps at FF | `make flat-timing` |
-| Skew at partition port registers through the hierarchy | within 100 ps | 25.0 to 35.2 ps at SS, 24.5 to 33.9 ps at TT, 24.6 to 32.4 ps at FF, per row | `make flat-timing` |
+| Core clock, top through the partition views | the same | setup +25.7 ps at SS, hold +10.6 ps at FF | sign-off `slack` |
+| Flat timing across both levels, SS, TT and FF, both modes | hold at least 10 ps (plan) | setup +21.8 ps at SS; hold (functional and shift) +30.5 and +14.9 ps at SS, +18.1 and +13.9 ps at TT, +10.6 and +10.6 ps at FF | `make flat-timing` |
+| Skew at partition port registers through the hierarchy | within 100 ps | 25.6 to 33.7 ps at SS, 25.4 to 32.7 ps at TT, 25.5 to 31.4 ps at FF, per row | `make flat-timing` |
 | Partition utilization after routing | 53% +-1 | 53.2% | `make -C flow slice-floorplan-check SLICE_STAGE=6_final` |
 | Partition outline | about 3:2, at most 9,700 um2 | 117.504 x 81.540 um (1.44), 9,581 um2 | sign-off `goals` |
 | Die | at most 101,600 um2 | 290.304 x 345.600 um, 100,329 um2 | sign-off `goals` |
 | Plain channels between partitions | at most 10 um | 4.86 um | top floorplan check |
 | SLVT share | at most 25% at each level | partition 0.6%, top 1.0% | `slice-vt-check`, `top-vt-check` |
 | Static IR drop per rail, bump map | 1% partition, 2% top, 3% summed | partition 0.67% and 0.67%, top 1.07% and 0.45%, summed 1.74% and 1.12% (VDD, VSS) | sign-off `ir` |
-| Power at TT on the workload | none set | partition 18.9 mW, top 158.6 mW, spine 7.52 mW (estimates) | sign-off `power` |
+| Power at TT on the workload | none set | partition 18.9 mW, top 158.55 mW, spine 7.51 mW (estimates) | sign-off `power` |
 | Scan shift through every chain | every bit | 4 chains and 2,428 flops in the partition, 11 chains and 23,512 flops at the top | `scripts/check_scan_shift.sh` |
 | DRC, LVS and routing | clean | clean at both levels | sign-off |
-| Top's own abstract against the routed top and flat timing | none set | LEF: 679 of 679 signal pins, 1,528 of 1,528 mesh tracks free, 3,008 of 3,008 other M7 tracks blocked, but one M5 via of `net2158` inside the spacing-grown opening of `scan_in[3]`, so the check fails; Liberty: every port group within 0.01 ps of flat timing at SS, TT and FF, in both modes | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` |
-| CI | about 20 minutes | 16 steps passed in 12 min 49 s on commit 2c9d097 beside the closing run's partition build, and in 10 min 7 s on commit d2bee59 | `.ci/run` on clean clones, empty HOME, at nice 10 |
+| Top's own abstract against the routed top and flat timing | none set | LEF: 679 of 679 signal pins, 1,528 of 1,528 mesh tracks free, no routed shape on M1 to M9 outside the obstructions and its own pin's opening; Liberty: every port group within 0.01 ps of flat timing at SS, TT and FF, in both modes | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` |
+| CI | about 20 minutes | 16 steps passed in 9 min 57 s on commit 3fb1223, beside the closing run's partition build | `.ci/run` on clean clones, empty HOME, at nice 10 |
 
-Release 1.1's targets for the top, against release 1.0.1 (runs/closing_build_3.rst). Release 1.2 keeps them, with
-1,034 hold buffers, 328 SLVT cells of 32,551 (1.0%) and a spine of 7.52 mW (runs/measurements_1_2.rst):
+Release 1.1's targets for the top, against release 1.0.1 (runs/closing_build_3.rst). Release 1.2.1 keeps the first
+three, with 931 hold buffers, 328 SLVT cells of 32,448 (1.0%) and a spine of 7.51 mW (top 158.55 mW) from its
+closing run (runs/measurements_1_2_1.rst):
 
 | Target | Release 1.1 | Release 1.0.1 | Run |
 | --- | --- | --- | --- |
@@ -128,34 +137,38 @@ full RTL at its specified size, the reference model and the self-checking bench,
 catches enough mutants at both. The configuration handshake keeps its held sets through a reset of either domain: the
 bench's core reset run sweeps a core reset over a whole exchange and reads the status during each reset, and the
 crossing bench binds a monitor into the spine that fails when a held set changes while the other domain may take it.
-Both fail on the RTL before the change and pass on release 1.2. On one clean build of release 1.2 the sign-off command
-passes at both levels, and flat timing across both levels keeps 10 ps of hold at SS, TT and FF in both modes. The post-route ECO stage
-ran at the top in the closing run. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state reset,
+Both fail on the RTL before the change and pass on its RTL. One clean `make signoff` of release 1.2.1 passed: the
+sign-off command at both levels, flat timing across both levels with 10 ps of hold at SS, TT and FF in both modes, the
+top's abstract with its failing cases, every other own check, and the hand-off. The top's routing keeps other nets'
+metal out of every pin's opening. Our own checks (floorplan and utilization, SLVT share, scan shift, four-state reset,
 flat timing, M7 mesh reservation, pin order and port budgets, latency on gates, the derated partition views, the top's
 LEF and Liberty views) are each seen to fail on a bad input.
 
 Open:
 
-- Release 1.2 is not signed off. The top's LEF check misses once on it: a via of `net2158`, the output of the buffer
-  that carries `scan_in[3]` to `u_slice_0`, lies inside the opening that the check grows around the `scan_in[3]` pin
-  by the M5 spacing (runs/closing_build_5.rst). Release 1.2 has no hand-off; release 1.1's hand-off
-  (runs/closing_build_4_manifest.txt) is the last complete one. The top's routing now keeps other nets out of every
-  pin's opening (commit 23f2f9a), but make's sign-off run of a commit with that routing has not yet passed
-  (`signoff/pending`).
+- Release 1.2 (commit 2c9d097) is not signed off: the top's LEF check misses once on it, a via of `net2158` inside
+  the spacing-grown opening of the `scan_in[3]` pin (runs/closing_build_5.rst). It has no hand-off. Release 1.2.1
+  replaces it.
+- In the closing run of release 1.2.1 the post-route ECO's detailed route stopped with DRT-1231, a pin without an
+  access point on a net that the ECO had not touched (`u_spine.u_counts.useless[95]`, its scan enable), and the flow
+  went on with the routed database unrepaired, as the stage is written (runs/closing_build_7.rst). The top therefore
+  holds 10.6 ps at FF, at its sign-off and in flat timing, against the ECO's 14 ps margin and 0.6 ps above the plan's
+  10 ps across both levels. The closing run of commit 23f2f9a gave the same figures. The remedy, destroying the wires
+  of the nets whose pins lack access and routing again, was not tried. The ECO's detailed route also passes over the
+  whole block once.
 - A ring reset alone relies on three `clk` periods, with a flop's setup and clock-to-output time, being shorter than
   one `ring_clk` period (integration notes, Clocks). The ring side of the handshake was not changed, and the crossing
   bench runs at the rated clocks only. The crossing bench counts for coverage and mutants but not at a release, by the
   sign-off's rule for extra benches.
 - The top's view checks compare each port group's worst pin only, so a wrong figure at another pin of a group is not
   seen.
-- The post-route ECO at the top repaired FF hold from 10.7 ps to 12.6 ps in release 1.2, short of its 14 ps margin.
-  Its detailed route still passes over the whole block once.
-- The repairs report 961 hold buffers (867 after the tree, 64 at global route, 30 in the ECO) where the routed top
-  holds 1,034 instances named hold<N>; the cause was not found. The count given here is the database's.
-- The H-tree's estimate at the tree stage is 18 to 22 ps later at FF than its routed arrival at every partition pin,
-  and the spine's registers move about as much (runs/measurements_1_2.rst). The estimate was not recalibrated.
-- The ring inputs lost up to 23.7 ps of hold from the tree's repair to routing, more than the 20 ps allowed for them.
-  They still hold with 18.0 ps at FF.
+- In release 1.2, where the ECO ran, the routed top held 1,034 instances named hold<N> while the three repairs
+  reported 961; the cause was not found. In release 1.2.1 the database's 931 equal the tree's and global route's
+  repairs (867 and 64).
+- The H-tree's estimate at the tree stage is 19.6 to 21.9 ps later at FF than its routed arrival at every partition pin,
+  and the spine's registers move about as much (runs/measurements_1_2_1.rst). The estimate was not recalibrated.
+- The ring inputs lost up to 26.5 ps of hold from the tree's repair to routing, more than the 20 ps allowed for them.
+  They still hold with 15.7 ps at FF.
 - The SLVT cells that the repair placed (1.0% of the top's cells) were not given back to LVT where their paths would
   keep their setup margin.
 - The spine is 33,249 cells at synthesis against the plan's first estimate of 15,000, placed unfenced; the plan gives
@@ -167,8 +180,7 @@ Open:
   router. The integration notes list what both leave out.
 
 No script or patch of an ECO or metal change is tied to one layout: the post-route ECO is a stage of every build.
-`signoff/pending` holds the failing case of the top's view check that passed in the closing run of commit 23f2f9a;
-the other open items are not checks of make's sign-off run. The mutation survivors left are listed with their
+`signoff/pending` is empty; the open items are not checks of make's sign-off run. The mutation survivors left are listed with their
 reasons in runs/mutants.rst.
 
 ## Use
@@ -183,7 +195,7 @@ failing on bad inputs), and runs the early sign-off of both levels. Other target
 
 | Command | Does |
 | --- | --- |
-| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets, the top's abstract with its failing cases, and the hand-off (2 hours 52 minutes at 10 threads for release 1.2, with a CI run and measurements beside it, on the build machine named under Releases) |
+| `make -k -j2 signoff` | both levels from RTL to GDS with the post-route ECO stage, the sign-off command on each (recorded in `runs/signoff.csv`), our own checks on the routed databases, the pin order, the port budgets, the top's abstract with its failing cases, and the hand-off (1 hour 57 minutes at 10 threads for release 1.2.1, with a CI run and the partition's release run beside it, on the machine named under Releases) |
 | `make handoff` | the hand-off in `build/handoff` from the built levels, their sign-off, flat timing and the top's abstract, without building them: merged GDS, flat and per-level netlists, the top's abstract (LEF, late and early Liberty per corner in functional mode and scan shift), the partition's abstract (LEF, Liberty per corner, budget SDC, pin order), SPEF per corner, SDC of each level and mode standing alone, flat timing, and a manifest |
 | `make top-lef`, `make top-views-lib`, `make top-views-shift-lib` | the top's LEF and its Liberty views at SS, TT and FF in functional mode and scan shift from the routed top, each checked against the routed database or flat timing |
 | `make bench`, `make mutants` | the bench and the mutation check at both levels; the mutation and coverage checks of the top also run the crossing bench, the bench's core reset, ring reset and ring runs with a monitor bound into the spine that fails a run when a held set of the configuration handshake changes while the other domain may take it |
