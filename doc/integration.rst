@@ -11,22 +11,23 @@ and M9 carry the supply.
 
 These notes give what the chip needs to place, connect, clock, reset, power and test the block. What is seen at the
 ports and in the configuration registers is specified in the Longboat-PF interface note, and the sizes, budgets and
-clock tree are derived in the Longboat-PF implementation plan. These notes describe release 1.2, the design of commit
-2c9d097. Figures below come from its closing run, which built both levels from RTL to GDS with ``make signoff`` in a
-clean checkout in 2 h 52 min (run record Closing run of release 1.2), unless a line says otherwise. The partition's
+clock tree are derived in the Longboat-PF implementation plan. These notes describe release 1.2.1, the design of commit
+3fb1223. Figures below come from its closing run, which built both levels from RTL to GDS with ``make signoff`` in a
+clean checkout in 1 h 57 min (run record Closing run of release 1.2.1), unless a line says otherwise. The partition's
 layout is the same byte for byte as in release 1.0.1 (its DEF, netlist, LEF and Liberty views), so the partition's
-figures are unchanged from that release, and each names the run it comes from.
+figures are unchanged from that release, and each names the run it comes from. The top's LEF is byte for byte that of
+release 1.1.
 
-Release 1.2 changes the spine's configuration handshake alone. The core side of the handshake is reset with the ring
-domain, and a core reset only stops new exchanges, so that the ring never takes a status set that the core is
-changing (see Clocks and Resets). Release 1.1 before it changed the top's flow: hold repair sized to measured losses,
-synthesis mapped to LVT alone, ``BUFx6f_ASAP7_75t_L`` leaves with no dummy loads in the spine's tree, and the H-tree's
-trunk, root and branch nets at twice the spacing. The routed top of release 1.2 holds 1,034 hold buffers, and 328 of
-its own 32,551 cells are SLVT (1.0%).
+Release 1.2.1 has the RTL of release 1.2, whose configuration handshake resets its core side with the ring domain, so
+that the ring never takes a status set that the core is changing (see Clocks and Resets). Its top keeps every other
+net's metal out of the opening that the top's LEF leaves at each pin (see LEF). Release 1.1 before them changed the
+top's flow: hold repair sized to measured losses, synthesis mapped to LVT alone, ``BUFx6f_ASAP7_75t_L`` leaves with no
+dummy loads in the spine's tree, and the H-tree's trunk, root and branch nets at twice the spacing. The routed top of
+release 1.2.1 holds 931 hold buffers, and 328 of its own 32,448 cells are SLVT (1.0%).
 
-The run reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, and flat timing across both levels closes at
-SS, TT and FF in both modes, with at least 14.0 ps of hold at FF. Our own check of the top's LEF misses once in this
-run, so release 1.2 is not signed off and has no hand-off (see LEF).
+The run reads ``SIGNOFF PASS lpf_slice`` and ``SIGNOFF PASS lpf_top``, every own check passes, and flat timing across
+both levels closes at SS, TT and FF in both modes, with at least 10.6 ps of hold at FF. In that run the post-route
+ECO stopped with an error, so the top is the detailed-routed database without the ECO's repair (see Open items).
 
 Outline
 =======
@@ -150,32 +151,33 @@ FF.
 ================================= =========== ========= ========= ===================================
 Ports                             Setup, SS   Hold, SS  Hold, FF  Closest hold at FF
 ================================= =========== ========= ========= ===================================
-``slice_valid``, ``slice_data``   +351.7 ps   +52.2 ps  +17.7 ps  ``slice_data[319]`` (``u_slice_4``)
-``cpl_valid``, ``cpl_pid``        +337.4 ps   +76.9 ps  +36.1 ps  ``cpl_pid[7]``
-``req_ready``                     +165.2 ps   +49.4 ps  +23.1 ps  ``req_ready[0]``
-``req_valid``, ``req_data``       +336.8 ps   +111.1 ps +54.8 ps  ``req_data[4]``
-``ring_in_valid``,                +2,729.7 ps +46.5 ps  +18.0 ps  ``ring_in_valid``
+``slice_valid``, ``slice_data``   +416.0 ps   +53.4 ps  +18.1 ps  ``slice_data[316]`` (``u_slice_4``)
+``cpl_valid``, ``cpl_pid``        +337.3 ps   +76.4 ps  +36.3 ps  ``cpl_pid[7]``
+``req_ready``                     +163.6 ps   +49.6 ps  +23.5 ps  ``req_ready[0]``
+``req_valid``, ``req_data``       +341.9 ps   +116.9 ps +55.6 ps  ``req_data[32]``
+``ring_in_valid``,                +2,735.5 ps +42.3 ps  +15.7 ps  ``ring_in_valid``
 ``ring_in_data``
-``ring_id``                       +2,379.0 ps +174.4 ps +86.1 ps  ``ring_id[0]``
-``ring_out_valid``,               +2,745.6 ps +124.7 ps +69.0 ps  ``ring_out_data[2]``
+``ring_id``                       +2,379.0 ps +177.4 ps +86.8 ps  ``ring_id[0]``
+``ring_out_valid``,               +2,743.0 ps +124.7 ps +68.9 ps  ``ring_out_data[2]``
 ``ring_out_data``
 ================================= =========== ========= ========= ===================================
 
 Every group holds at FF with more than the 10 ps that the plan's hold margin asks for across both levels. The
-``slice_`` inputs (17.7 ps) and the ring inputs (18.0 ps) are the closest groups. The flow repairs them to its 14 ps
-margin alone. The ring inputs lost up to 23.7 ps from the tree's repair to routing, against the 20 ps allowed for them
-(runs/measurements_1_2.rst). The closest ``slice_`` path enters row 2 (``u_slice_4``), the row clocked latest by a
+ring inputs (15.7 ps) and the ``slice_`` inputs (18.1 ps) are the closest groups. The flow repairs them to its 14 ps
+margin alone. The ring inputs lost up to 26.5 ps from the tree's repair to routing, against the 20 ps allowed for them
+(runs/measurements_1_2_1.rst). The closest ``slice_`` path enters row 2 (``u_slice_4``), the row clocked latest by a
 few ps (see Clocks).
 
-In shift mode the ``slice_`` inputs hold with 17.8 ps at FF. The scan inputs have +6,420.2 ps of setup at SS and
-+23.8 ps of hold at FF (``scan_in[8]``), and the scan outputs +6,723.3 ps and +61.7 ps (``scan_out[8]``).
+In shift mode the ``slice_`` inputs hold with 17.8 ps at FF. The scan inputs have +6,422.9 ps of setup at SS and
++12.1 ps of hold at FF (``scan_in[10]``), and the scan outputs +6,724.9 ps and +62.2 ps (``scan_out[8]``).
 ``make top-views-shift-lib`` gives every group in shift mode at SS, TT and FF under Abstract of the top.
 
 The top's own sign-off times the partitions through their Liberty views, whose input checks carry the partition's
 derates, and takes the mean arrival over the spine's registers alone. It passes in both modes at every corner, with
-setup +19.2 ps at SS and hold +36.5 ps at SS and +12.6 ps at FF. Its closest setup path at SS lies inside the spine,
-from one candidate queue's head into the next queue's tail data. Its closest hold at FF is ``slice_data[319]`` into
-``u_slice_4`` through the partition's derated view, which flat timing reads at 17.7 ps.
+setup +25.7 ps at SS and hold +30.5 ps at SS and +10.6 ps at FF. Its closest setup path at SS lies inside the spine,
+from one candidate queue's head data into the in-flight table. Its closest hold at FF, in both modes, is the scan link
+from the spine's ``u_counts.issued[127]`` into the scan input of ``issued[120]``, which flat timing also reads at
+10.6 ps.
 
 Clocks
 ======
@@ -211,20 +213,20 @@ each partition's first register and the late column its last. The SRAMs' clock p
 =============================== ================= ================= ================= =================
 Clock arrival                   SS, early         SS, late          FF, early         FF, late
 =============================== ================= ================= ================= =================
-Partition ``clk`` pins          214.6 to 219.8 ps 241.4 to 247.2 ps 131.3 to 135.6 ps 147.7 to 152.4 ps
-Partition registers             391.2 to 396.4 ps 458.7 to 464.5 ps 240.7 to 245.0 ps 282.7 to 287.4 ps
-Spine registers on ``clk``      378.2 to 407.0 ps 429.4 to 463.6 ps 228.1 to 248.8 ps 258.5 to 283.4 ps
-Spine registers on ``ring_clk`` 173.6 to 201.2 ps 198.7 to 229.8 ps 101.5 to 125.8 ps 115.7 to 143.1 ps
+Partition ``clk`` pins          214.8 to 217.7 ps 241.6 to 244.8 ps 131.6 to 133.9 ps 148.0 to 150.6 ps
+Partition registers             391.4 to 394.3 ps 458.9 to 462.1 ps 241.0 to 243.3 ps 283.0 to 285.6 ps
+Spine registers on ``clk``      377.6 to 406.7 ps 428.8 to 463.2 ps 227.7 to 248.3 ps 257.8 to 282.8 ps
+Spine registers on ``ring_clk`` 174.0 to 201.8 ps 199.2 to 230.4 ps 102.1 to 126.5 ps 116.3 to 143.8 ps
 =============================== ================= ================= ================= =================
 
-Flat timing (``make flat-timing``) gives the port-register skew through the hierarchy per row at 25.0 to 35.2 ps at SS
-and 24.6 to 32.4 ps at FF. The partition side of each port is the later one, and the skew is largest in row 3.
+Flat timing (``make flat-timing``) gives the port-register skew through the hierarchy per row at 25.6 to 33.7 ps at SS
+and 25.5 to 31.4 ps at FF. The partition side of each port is the later one, and the skew is largest in row 3.
 
-The H-tree's taps reach the four rows within a few ps of each other after routing. Row 2 is the latest, about 4 ps after
+The H-tree's taps reach the four rows within a few ps of each other after routing. Row 2 is the latest, about 2 ps after
 row 0 at SS and at FF, where release 1.0.1 clocked it about 20 ps after row 0 at SS and 17 ps at FF. The two pins of a
 row lie within 1 ps of each other. The flow's clock tree stage, on estimated wires, put the early arrival of all eight
-pins at 255.2 to 255.5 ps at SS and 153.3 to 153.6 ps at FF. Routed, they arrive 18 to 22 ps earlier at FF, and the
-spine's registers on ``clk`` come about as much earlier (a median of 21.7 to 26.0 ps per 40 um band of height), because
+pins at 255.2 to 255.5 ps at SS and 153.3 to 153.7 ps at FF. Routed, they arrive 19.6 to 21.9 ps earlier at FF, and
+the spine's registers on ``clk`` come about as much earlier (a median of 21.9 to 26.6 ps per 40 um band of height), because
 both hang on the root's net.
 
 The mean arrival at our registers is the moment from which every port budget counts. The top's sign-off in the
@@ -233,11 +235,11 @@ closing run measures it as follows.
 ========== ========= ========= ========= ===================================================
 Clock      SS        TT        FF        Skew at the top's port registers, SS
 ========== ========= ========= ========= ===================================================
-clk        418.5 ps  312.5 ps  253.3 ps  16.2 ps over 116 port registers
-ring_clk   197.9 ps  146.6 ps  118.3 ps  13.6 ps over 224 port registers
+clk        417.9 ps  311.9 ps  252.8 ps  16.5 ps over 116 port registers
+ring_clk   198.2 ps  147.0 ps  118.8 ps  13.9 ps over 224 port registers
 ========== ========= ========= ========= ===================================================
 
-These figures are from the report of that sign-off run. The worst clock slew is 32.9 ps at TT against 60 ps, at a flop
+These figures are from the report of that sign-off run. The worst clock slew is 33.2 ps at TT against 60 ps, at a flop
 of the ring side of the configuration handshake (51.0 ps in release 1.1). Clock gates are the kit's integrated gating
 cell behind a wrapper, and ``scan_en`` opens all of them.
 
@@ -330,7 +332,7 @@ M9                none                                                  supply o
 ================= ===================================================== ===============================================
 
 Over the partitions the top routes on M7 alone, since the partition's abstract covers M1 to M6. The routed top uses
-little M7 for signals (1,763.1 um of 231,282 um of wire, sign-off of the closing run).
+little M7 for signals (1,766.3 um of 231,233 um of wire, sign-off of the closing run).
 
 The chip's cluster mesh passes over the die on M7. The M7 tracks are 0.064 um apart, the first at x = 0.016 um, and in
 every 96 tracks the first 32 belong to the mesh. Stripe i therefore covers x = 6.144 i - 0.016 um to 6.144 i + 2.032 um
@@ -340,8 +342,8 @@ x = 6.144 i + 4.080 um.
 
 Our database blocks 48 stripes (i = 0 to 47, 1,528 of the 4,536 tracks, 33.7%). On the 290.304 um die the last of them
 starts at x = 288.752 um and is cut by the east edge, so it holds 24 tracks. The top floorplan check holds the pattern
-to the east edge. It passed on the closing build of commit 8df9b9b. It is not part of ``make signoff``, and the closing
-runs of releases 1.1 and 1.2 did not run it. The LEF check of the closing run finds the 1,528 mesh tracks reserved on
+to the east edge. It is not part of ``make signoff``. CI runs it, and it passed in CI on commit 3fb1223, the design of
+release 1.2.1. The LEF check of the closing run finds the 1,528 mesh tracks reserved on
 the routed top's M7 and none off the pattern.
 
 The supply columns take part of each gap. A 0.544 um M7 strap blocks about 10 tracks, so a gap with a column keeps
@@ -415,7 +417,7 @@ Both levels' drops are from their sign-off in the closing run, the top's with th
 from ideal supplies at the level's own pins or bumps.
 
 The routed top draws 158.6 mW on the workload at TT, 151.0 mW of it in the eight partitions. The spine takes the other
-7.5 mW (7.52 mW in the closing run), 2.4 mW of it in its clock network against 3.3 mW in release 1.0.1. Each partition
+7.5 mW (7.51 mW in the closing run), 2.4 mW of it in its clock network against 3.3 mW in release 1.0.1. Each partition
 counts at the 18.9 mW of its own sign-off, 14.4 mW of it in its SRAMs. The SRAMs count at their Liberty power (2.42 mW
 for each 256x32 and 4.71 mW for the 128x64), above the specification's 1.2 and 1.8 mW, so the power and both drops are
 estimates and upper bounds. Current density was not judged.
@@ -452,8 +454,8 @@ must be shifted on ``ring_clk``. The constraints define two modes, functional an
 its own.
 
 The flow repairs the links of the chains to its 14 ps hold margin like every other path. ``make measure-top`` counts
-818 of the top's 1,034 hold buffers on scan shift paths, against 5,810 of 7,246 in release 1.0.1, and the closest hold
-of the spine's chains at FF is 14.0 ps in flat timing.
+766 of the top's 931 hold buffers on scan shift paths, against 5,810 of 7,246 in release 1.0.1, and the closest hold
+of the spine's chains at FF is 10.6 ps in flat timing.
 
 What rests on the SRAM views
 ============================
@@ -519,10 +521,10 @@ asks 0.072 um of space next to metal wider than 0.033 um, which would cost the m
 stripe. Our own wider M7 metal (supply columns and their via landings) lies at least 0.416 um from any mesh track.
 
 ``scripts/check_top_lef.py`` reads the abstract back with the kit's tech LEF in an OpenROAD session and compares it
-with the routed top. In the closing run of release 1.2 it missed on one line, given below.
+with the routed top. In the closing run of release 1.2.1 it passed on every line.
 
 ============================================================== ==================================================
-Check                                                          Closing run of release 1.2
+Check                                                          Closing run of release 1.2.1
 ============================================================== ==================================================
 Reads back with the tech LEF                                   0 errors, 0 warnings
 Signal pins: names, direction and use, layer and shape         679 of 679 each, on the die edge
@@ -534,15 +536,15 @@ Mesh tracks from ``MESH_PERIOD`` and ``MESH_TRACKS``           1,528 of 4,536 in
 Mesh tracks free over the whole die height                     1,528 of 1,528
 Other M7 tracks blocked over the whole die height              3,008 of 3,008
 M1 to M6, M8 and M9 covered except at pin openings             0 um2 open elsewhere
-Routed metal under an obstruction or its own pin's opening     every shape on M1 to M9 but one M5 via of
-                                                               ``net2158``, which lies in the opening of
-                                                               ``scan_in[3]`` (MISS)
+Routed metal under an obstruction or its own pin's opening     every shape on M1 to M9 (70,268 on M4, 20,652 on
+                                                               M5, 6,667 on M6)
 ============================================================== ==================================================
 
 A track is free when a minimum-width wire along it over the whole die height keeps the spacing of the layer's table
 from every M7 obstruction, taken at its design rule width. The failing case with M7 covered over the whole die reads
 0 of 1,528 mesh tracks free, and the case with ``req_data[0]`` moved one M5 track east misses on its shape, its
-clearance and 0.015 um2 of M5 left open.
+clearance and 0.015 um2 of M5 left open. The case that gives the net of ``scan_in[4]`` an M5 pad inside the opening of
+``scan_in[3]`` reads 1 M5 shape outside.
 
 The abstract leaves out antenna figures (every signal port connects to one buffer and nothing else), cut and implant
 layers, and the 38 short M7 supply pins that the routed database marks at the south edge over row 3. The supply pins
@@ -587,34 +589,34 @@ corners, in functional mode.
 ============================== ====== ============ ============ ============
 Ports                          Check  SS           TT           FF
 ============================== ====== ============ ============ ============
-``slice_``                     setup  +351.73 ps   +452.51 ps   +505.72 ps
-``slice_``                     hold   +52.19 ps    +31.80 ps    +17.68 ps
-``cpl_``                       setup  +337.39 ps   +416.74 ps   +458.56 ps
-``cpl_``                       hold   +76.89 ps    +50.52 ps    +36.11 ps
-``req_ready``                  setup  +165.16 ps   +287.17 ps   +356.24 ps
-``req_ready``                  hold   +49.40 ps    +32.27 ps    +23.08 ps
-``req_valid``, ``req_data``    setup  +336.77 ps   +409.28 ps   +448.00 ps
-``req_valid``, ``req_data``    hold   +111.07 ps   +75.06 ps    +54.84 ps
-``ring_in_``                   setup  +2,729.66 ps +2,801.14 ps +2,838.75 ps
-``ring_in_``                   hold   +46.51 ps    +29.57 ps    +17.99 ps
-``ring_id``                    setup  +2,379.03 ps +2,543.37 ps +2,635.11 ps
-``ring_id``                    hold   +174.40 ps   +120.30 ps   +86.08 ps
-``ring_out_``                  setup  +2,745.59 ps +2,809.34 ps +2,837.68 ps
-``ring_out_``                  hold   +124.70 ps   +88.81 ps    +68.99 ps
-``rst_n``                      setup  +1,174.57 ps +1,175.86 ps +1,175.40 ps
-``ring_rst_n``                 setup  +4,984.87 ps +4,990.17 ps +4,992.29 ps
+``slice_``                     setup  +416.02 ps   +495.23 ps   +536.57 ps
+``slice_``                     hold   +53.44 ps    +33.27 ps    +18.11 ps
+``cpl_``                       setup  +337.32 ps   +416.96 ps   +459.04 ps
+``cpl_``                       hold   +76.44 ps    +50.54 ps    +36.31 ps
+``req_ready``                  setup  +163.63 ps   +286.04 ps   +355.56 ps
+``req_ready``                  hold   +49.56 ps    +32.70 ps    +23.54 ps
+``req_valid``, ``req_data``    setup  +341.92 ps   +412.91 ps   +450.94 ps
+``req_valid``, ``req_data``    hold   +116.91 ps   +77.53 ps    +55.56 ps
+``ring_in_``                   setup  +2,735.46 ps +2,804.10 ps +2,841.66 ps
+``ring_in_``                   hold   +42.30 ps    +25.56 ps    +15.68 ps
+``ring_id``                    setup  +2,379.04 ps +2,542.36 ps +2,635.13 ps
+``ring_id``                    hold   +177.37 ps   +121.62 ps   +86.81 ps
+``ring_out_``                  setup  +2,743.01 ps +2,809.71 ps +2,837.23 ps
+``ring_out_``                  hold   +124.66 ps   +89.70 ps    +68.87 ps
+``rst_n``                      setup  +1,175.55 ps +1,176.90 ps +1,176.04 ps
+``ring_rst_n``                 setup  +4,985.22 ps +4,990.42 ps +4,992.40 ps
 ============================== ====== ============ ============ ============
 
 The figures count from the mean register arrival over both levels, as flat timing's budgets do, so they differ from
 the top's own sign-off, which counts from the spine's registers alone. The sign-off reads the ``req_`` outputs' setup
-at SS at 326.1 ps, against 336.77 ps here.
+at SS at 331.1 ps, against 341.92 ps here.
 
 The failing cases at SS must miss on the expected lines. ``write_timing_model``'s own view, before the input checks are
-rewritten, reads the ``slice_`` inputs' hold at 80.68 ps against 52.19 ps. The views with both hold constraints of the
-completion group's closest pin in the build's figures (``cpl_pid[7]``) lowered by 5 ps read the group's hold at 79.39
-ps, at ``cpl_valid[1]``, against 76.89 ps. The check compares each group's worst pin, so a wrong figure at a pin that is
-not its group's worst is not seen. The late view read for hold as well reads the ``req_`` outputs' hold at 127.85 ps
-against 111.07 ps.
+rewritten, reads the ``slice_`` inputs' hold at 81.83 ps against 53.44 ps. The views with both hold constraints of
+every pin of the completion group (``cpl_valid`` and ``cpl_pid``, 10 pins) lowered by 5 ps read the group's hold at
+81.44 ps, at ``cpl_pid[7]``, against 76.44 ps. The check compares each group's worst pin, so a wrong figure at a pin
+that is not its group's worst is not seen. The late view read for hold as well reads the ``req_`` outputs' hold at
+133.63 ps against 116.91 ps.
 
 In these views ``clk`` and ``ring_clk`` are asynchronous and have no arc between them, ``scan_en`` and the scan inputs
 have no check, and the scan outputs keep ``write_timing_model``'s own arcs, since their paths are false in functional
@@ -644,37 +646,37 @@ slack in the views came within 0.01 ps of the flat figure below, at all three co
 ============================== ====== ============ ============ ============
 Ports                          Check  SS           TT           FF
 ============================== ====== ============ ============ ============
-``slice_``                     setup  +6,648.40 ps +6,748.57 ps +6,801.08 ps
-``slice_``                     hold   +52.05 ps    +31.87 ps    +17.84 ps
-``cpl_``                       setup  +6,694.07 ps +6,772.79 ps +6,813.92 ps
-``cpl_``                       hold   +76.75 ps    +50.59 ps    +36.27 ps
-``req_ready``                  setup  +6,521.84 ps +6,643.23 ps +6,711.61 ps
-``req_ready``                  hold   +49.26 ps    +32.34 ps    +23.25 ps
-``req_valid``, ``req_data``    setup  +6,748.09 ps +6,821.23 ps +6,860.63 ps
-``req_valid``, ``req_data``    hold   +111.22 ps   +74.98 ps    +54.68 ps
-``ring_in_``                   setup  +6,729.67 ps +6,801.14 ps +6,838.75 ps
-``ring_in_``                   hold   +46.51 ps    +29.57 ps    +17.99 ps
-``ring_id``                    setup  +6,379.03 ps +6,543.37 ps +6,635.11 ps
-``ring_id``                    hold   +174.40 ps   +120.30 ps   +86.08 ps
-``ring_out_``                  setup  +6,745.59 ps +6,809.34 ps +6,837.69 ps
-``ring_out_``                  hold   +124.70 ps   +88.81 ps    +68.99 ps
-``rst_n``                      setup  +1,174.57 ps +1,175.86 ps +1,175.40 ps
-``ring_rst_n``                 setup  +4,984.87 ps +4,990.17 ps +4,992.29 ps
-``scan_in``                    setup  +6,420.15 ps +6,500.78 ps +6,551.17 ps
-``scan_in``                    hold   +48.49 ps    +33.00 ps    +23.79 ps
-``scan_out``                   setup  +6,723.27 ps +6,795.65 ps +6,834.97 ps
-``scan_out``                   hold   +121.68 ps   +82.83 ps    +61.70 ps
+``slice_``                     setup  +6,712.67 ps +6,790.83 ps +6,831.43 ps
+``slice_``                     hold   +53.46 ps    +32.99 ps    +17.79 ps
+``cpl_``                       setup  +6,693.97 ps +6,772.56 ps +6,813.89 ps
+``cpl_``                       hold   +76.46 ps    +50.27 ps    +36.00 ps
+``req_ready``                  setup  +6,520.29 ps +6,641.64 ps +6,710.42 ps
+``req_ready``                  hold   +49.58 ps    +32.43 ps    +23.22 ps
+``req_valid``, ``req_data``    setup  +6,753.26 ps +6,825.31 ps +6,864.08 ps
+``req_valid``, ``req_data``    hold   +116.89 ps   +77.80 ps    +55.87 ps
+``ring_in_``                   setup  +6,735.46 ps +6,804.10 ps +6,841.66 ps
+``ring_in_``                   hold   +42.30 ps    +25.56 ps    +15.68 ps
+``ring_id``                    setup  +6,379.04 ps +6,542.36 ps +6,635.13 ps
+``ring_id``                    hold   +177.37 ps   +121.62 ps   +86.81 ps
+``ring_out_``                  setup  +6,743.01 ps +6,809.71 ps +6,837.23 ps
+``ring_out_``                  hold   +124.66 ps   +89.70 ps    +68.87 ps
+``rst_n``                      setup  +1,175.55 ps +1,176.90 ps +1,176.04 ps
+``ring_rst_n``                 setup  +4,985.22 ps +4,990.42 ps +4,992.40 ps
+``scan_in``                    setup  +6,422.91 ps +6,503.37 ps +6,553.62 ps
+``scan_in``                    hold   +14.88 ps    +13.89 ps    +12.07 ps
+``scan_out``                   setup  +6,724.94 ps +6,797.16 ps +6,836.47 ps
+``scan_out``                   hold   +121.85 ps   +83.20 ps    +62.19 ps
 ============================== ====== ============ ============ ============
 
-The closest hold of the chains is at ``scan_in[8]`` at SS and FF, and the closest ``scan_out`` hold at ``scan_out[8]``.
+The closest hold of the chains is at ``scan_in[10]`` at SS and FF, and the closest ``scan_out`` hold at ``scan_out[8]``.
 As in functional mode, every minimum external delay is 0 from the mean register arrival given under Clocks, so the chip
 keeps its own hold margin between one engine's ``scan_out`` and the next engine's ``scan_in``.
 
 The failing cases at SS must miss on the expected lines. The functional views read against the shift budgets have no
-path at ``scan_in`` (48.49 ps in flat) and read the ``scan_out`` hold at 157.35 ps against 121.68 ps. The shift views
-with both hold constraints of the closest scan input in the build's figures (``scan_in[8]``) lowered by 5 ps read
-53.49 ps against 48.49 ps, and the ``slice_`` inputs still pass. The late shift view read for hold as well reads the
-``scan_out`` hold at 138.69 ps against 121.68 ps.
+path at ``scan_in`` (14.88 ps in flat) and read the ``scan_out`` hold at 157.46 ps against 121.85 ps. The shift views
+with both hold constraints of every scan input that has them (7 of the 11) lowered by 5 ps read 19.88 ps, at
+``scan_in[10]``, against 14.88 ps, and the ``slice_`` inputs still pass. The late shift view read for hold as well
+reads the ``scan_out`` hold at 138.80 ps against 121.85 ps.
 
 The shift views leave out scan capture. ``scan_en`` is held at 1, so neither its change before and after capture nor
 the capture cycle is timed, and the chip must time ``scan_en`` against its own test clocking. The functional crossings
@@ -686,10 +688,10 @@ Hand-off
 
 ``make handoff`` gathers the hand-off into ``build/handoff`` from the routed databases of both levels, their sign-off
 runs, flat timing and the top's abstract. It builds nothing and fails on any missing input or on an abstract whose check
-did not pass. In the closing run of release 1.1 it ran last and gathered 68 files, and its own checks passed: the pin
-order, the merged GDS against the partition's GDS and the top's database, and all 12 SDC files read back alone. In the
-closing run of release 1.2 it did not run, because the top's LEF check missed, and run by hand it stopped at that check,
-so release 1.2 has no hand-off.
+did not pass. In the closing run of release 1.2.1 it ran last and gathered 68 files, and its own checks passed: the pin
+order, the merged GDS against the partition's GDS and the top's database, all 12 SDC files read back alone, and the
+flat netlist elaborated. Its manifest, gathered again from a clean tree, is kept with the run record. Release 1.2 has
+no hand-off.
 
 ============= ==========================================================================================================
 Folder        Holds
@@ -709,7 +711,7 @@ Folder        Holds
 ``MANIFEST.txt`` gives the size, checksum, source, run and commit of every file. The handed-off SDC needs no file of
 ours beside it. The reference arrival of the port budgets is written into each delay as a number, counted from the
 ideal clock edge, so each file holds at its own corner only. At SS, for example, the ``slice_`` inputs' 470 ps becomes
-914.1 ps and their minimum of 0 becomes 390.1 ps in release 1.1's hand-off. The sign-off extracts one RC corner,
+914.8 ps and their minimum of 0 becomes 391.1 ps in release 1.2.1's hand-off. The sign-off extracts one RC corner,
 so its three SPEF files are the same.
 
 
@@ -719,10 +721,8 @@ Open items
 This list follows the open items of the README and ``signoff/pending``, and must be brought up to date with each
 build.
 
-- The top's LEF check misses once on release 1.2. A via of ``net2158``, the output of the buffer that carries
-  ``scan_in[3]`` to ``u_slice_0``, lies inside the opening that the check grows around the ``scan_in[3]`` pin by the
-  M5 spacing, so a chip router that reaches that pin could come closer to it than the spacing allows. No hand-off of
-  release 1.2 was gathered.
+- Release 1.2 is not signed off and has no hand-off: the top's LEF check misses once on it. Release 1.2.1 replaces
+  it.
 - A ring reset alone needs three ``clk`` periods to be shorter than one ``ring_clk`` period (see Clocks).
 - The top's Liberty views model functional mode and scan shift, not scan capture, and hold for the specification's
   input driver alone. Their check compares each port group's worst pin only.
@@ -732,8 +732,10 @@ build.
   figures are therefore estimates and upper bounds.
 - The spine is 33,249 cells at synthesis, against the plan's first estimate of 15,000, and is placed without the
   region at the bottom of the spine that the plan first asked for.
-- The post-route ECO stage repairs the top. In the closing run it found 10.7 ps of hold at FF against its 14 ps
-  margin, placed 103 new or resized cells and routed 206 nets again, and the sign-off then read 12.6 ps. Its detailed
-  route still passes over the whole block once.
+- The post-route ECO stage did not repair the top in the closing run. It found 10.6 ps of hold at FF against its
+  14 ps margin and placed 112 new or resized cells, but its detailed route stopped with DRT-1231 on a pin that it had
+  not touched (the scan enable of ``u_spine.u_counts.useless[95]``), and the flow went on with the routed database
+  unrepaired. The top therefore holds 10.6 ps at FF, at its sign-off and across both levels. Its detailed route also
+  passes over the whole block once.
 
 .. include:: pin_order.rst

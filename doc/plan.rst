@@ -381,6 +381,12 @@ nets routed again, in 12 min 57 s of detailed routing at 10 threads. Sign-off th
 top and flat timing +14.0 ps in both modes. The ring inputs lost up to 24.4 ps in that run, more than the 20 ps that
 their margin allows for, and still held with 25.8 ps at FF.
 
+In the closing run of release 1.2.1 (runs/closing_build_7.rst, runs/measurements_1_2_1.rst) the tree stage inserted
+867 hold buffers and global route 64. The ECO found 10.6 ps at FF and sized a repair of 112 cells, but its detailed
+route stopped with DRT-1231 on a pin that it had not touched, and the flow went on with the routed database as it
+was. Sign-off and flat timing both read +10.6 ps at FF, which meets the 10 ps across both levels without the ECO's
+residual repair. The ring inputs lost up to 26.5 ps in that run and held with 15.7 ps at FF.
+
 Reset
 -----
 
