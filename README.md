@@ -21,9 +21,9 @@ from RTL to GDS with one `make -k -j2 signoff` in a clean clone of that commit, 
 machine of the same kind, with a CI run and the partition's release run beside it (runs/closing_build_7.rst). Make's
 run passed without a stop or a step by hand: the sign-off command gave SIGNOFF PASS at both levels, each recorded,
 every own check passed, the failing cases of the top's LEF and view checks failed as they must, and the hand-off was
-gathered (runs/closing_build_7_manifest.txt, gathered again from a clean tree). Both levels then passed the release bars. The partition's views and the top's LEF
-are byte for byte those of release 1.1, so nothing changes for the chip's abstract of the top. In that run the
-post-route ECO's detailed route stopped with an error and the flow went on with the routed database unrepaired, so
+gathered (runs/closing_build_7_manifest.txt, gathered again from a clean tree). Both levels then passed the release
+bars. The partition's views and the top's LEF are byte for byte those of release 1.1, so nothing changes for the
+chip's abstract of the top. In that run the post-route ECO's detailed route stopped with an error and the flow went on with the routed database unrepaired, so
 the top's hold at FF is 10.6 ps, its figure before repair (open items below). Commits after 3fb1223 change documents,
 run records, the recorded sign-off figures and the generated port budget table only.
 
@@ -180,8 +180,8 @@ Open:
   router. The integration notes list what both leave out.
 
 No script or patch of an ECO or metal change is tied to one layout: the post-route ECO is a stage of every build.
-`signoff/pending` is empty; the open items are not checks of make's sign-off run. The mutation survivors left are listed with their
-reasons in runs/mutants.rst.
+`signoff/pending` is empty; the open items are not checks of make's sign-off run. The mutation survivors left are listed
+with their reasons in runs/mutants.rst.
 
 ## Use
 
