@@ -14,18 +14,18 @@ drawn from the database of its closing run (runs/closing_build_7.rst). The parti
 
 ## Releases
 
-Release 1.2.1 is the design of commit 3fb1223, and it is signed off. It has the RTL of release 1.2 and changes the
-top's flow alone: once the power grid is built, routing obstructions around every signal pin keep other nets' metal
-out of the opening that the top's LEF leaves at the pin (integration notes, LEF). Its closing run built both levels
-from RTL to GDS with one `make -k -j2 signoff` in a clean clone of that commit, in 1 hour 57 minutes on a replaced
-machine of the same kind, with a CI run and the partition's release run beside it (runs/closing_build_7.rst). Make's
-run passed without a stop or a step by hand: the sign-off command gave SIGNOFF PASS at both levels, each recorded,
-every own check passed, the failing cases of the top's LEF and view checks failed as they must, and the hand-off was
-gathered (runs/closing_build_7_manifest.txt, gathered again from a clean tree). Both levels then passed the release
-bars. The partition's views and the top's LEF are byte for byte those of release 1.1, so nothing changes for the
-chip's abstract of the top. In that run the post-route ECO's detailed route stopped with an error and the flow went on with the routed database unrepaired, so
-the top's hold at FF is 10.6 ps, its figure before repair (open items below). Commits after 3fb1223 change documents,
-run records, the recorded sign-off figures and the generated port budget table only.
+Release 1.2.1 is the design of commit 3fb1223, and it is signed off. It has the RTL of release 1.2 and changes the top's
+flow alone: once the power grid is built, routing obstructions around every signal pin keep other nets' metal out of the
+opening that the top's LEF leaves at the pin (integration notes, LEF). Its closing run built both levels from RTL to GDS
+with one `make -k -j2 signoff` in a clean clone of that commit, in 1 hour 57 minutes on a replaced machine of the same
+kind, with a CI run and the partition's release run beside it (runs/closing_build_7.rst). Make's run passed without a
+stop or a step by hand: the sign-off command gave SIGNOFF PASS at both levels, each recorded, every own check passed,
+the failing cases of the top's LEF and view checks failed as they must, and the hand-off was gathered
+(runs/closing_build_7_manifest.txt, gathered again from a clean tree). Both levels then passed the release bars. The
+partition's views and the top's LEF are byte for byte those of release 1.1, so nothing changes for the chip's abstract
+of the top. In that run the post-route ECO's detailed route stopped with an error and the flow went on with the routed
+database unrepaired, so the top's hold at FF is 10.6 ps, its figure before repair (open items below). Commits after
+3fb1223 change documents, run records, the recorded sign-off figures and the generated port budget table only.
 
 Release 1.2 is the design of commit 2c9d097, and it is not signed off. It changes the spine's configuration
 handshake, so that a core reset alone can no longer change the status set while the ring may be taking it: the core
