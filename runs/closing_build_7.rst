@@ -161,9 +161,10 @@ every group within 0.00 ps of flat timing. The failing cases failed, the group c
 Other own checks
 ----------------
 
-Each passed in make's run: the floorplan and utilization checks, the SLVT share (328 of 32,448 top cells, 1.0%), scan
-shift through every chain (23,512 flops), latency on the routed gates (9 cycles on every slice, bound 11), pin order,
-port budgets, and the hand-off's own checks (GDS, SDC read back alone, 12 of 12, flat netlist elaborated).
+Each passed in make's run: the partition's floorplan and utilization check, the bump map against the built top, the SLVT
+share (328 of 32,448 top cells, 1.0%), scan shift through every chain (23,512 flops), latency on the routed gates (9
+cycles on every slice, bound 11), pin order, port budgets, and the hand-off's own checks (GDS, SDC read back alone, 12
+of 12, flat netlist elaborated).
 
 Measurements
 ------------
