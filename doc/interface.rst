@@ -285,9 +285,10 @@ grant stage looks at the eight queue heads, in a round-robin order that starts a
 - A grant raises its PID's in-flight count and the issued count of the epoch, and returns the partition's credit.
 
 ``cand_credit`` is 1 in the cycle after the one in which the head is granted or dropped. The in-flight counts are
-registered, so a grant is seen by the next cycle's check.
+registered, so a grant is seen by the next cycle's check. Each check compares with the QUOTA of the core copy as it
+stood in the previous cycle.
 
-``thr_full`` of a PID is 1 when its in-flight count at the start of the previous cycle was at or above its quota.
+``thr_full`` of a PID is 1 when the previous cycle's check found its in-flight count at or above its quota.
 
 Request ports
 ~~~~~~~~~~~~~
@@ -407,7 +408,8 @@ Core copy
 The core uses a copy of registers 0x00 to 0x18, loaded only through a handshake from the ring domain. After a write
 packet is served, and after either domain leaves reset, the whole set is sent again. The core copy equals the ring
 registers within 40 ring cycles of the edge that sampled the last symbol of the write, and every register of the copy
-changes in the same ``clk`` cycle. Until then the old values apply.
+changes in the same ``clk`` cycle, and a new QUOTA acts one cycle later (see Candidate queues and grant). Until then
+the old values apply.
 
 The handshake is reset with the ring domain. On the core side its request flop takes the ring's reset through a
 synchronizer on ``clk``, and the status set that it offers, like its two synchronizers, has no reset. A core reset
